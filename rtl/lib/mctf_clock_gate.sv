@@ -1,0 +1,19 @@
+// ============================================================================
+// mctf_clock_gate.sv : integrated clock gate with test enable
+// ============================================================================
+
+module mctf_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
