@@ -1,0 +1,183 @@
+==============================
+Barchan-MCTF integration notes
+==============================
+
+1 Block
+=======
+
+Barchan-MCTF is the motion-compensated temporal filter of the ISP. It is delivered as one hard
+macro, ``mctf_top``, which holds eight copies of the hardened partition ``mctf_engine``. It reads
+and writes its frames in DRAM through two AXI4 masters on the camera NoC, is configured over APB,
+and is tested through scan and a JTAG TAP. The first outline is about 380 x 456 um in ASAP7, and
+the block closes timing at 1.1 GHz.
+
+The design is not signed off. RTL freeze has not been declared, and the outline is fixed only at
+RTL freeze, so the figures below are the planned ones.
+
+2 Ports by edge
+===============
+
+All ports are on the west and south edges. The following table gives them by edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - South
+     - ``axi_ar*``, ``axi_r*``, ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - 528
+     - M5
+   * - South, centre
+     - ``clk``, ``rst_n``
+     - 2
+     - M5
+   * - West
+     - ``pclk``, ``presetn``, ``apb_*``, ``irq``
+     - 84
+     - M4
+   * - West
+     - ``jtag_tck``, ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_trst_n``
+     - 5
+     - M4
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - 38
+     - M4
+
+The north and east edges have no pins. Every port and register is specified in the interface
+specification. The AXI input budget is 360 ps and the output budget 400 ps, and the APB and
+``irq`` budgets are 2.2 ns each way, all against the mean clock arrival at the port registers. The
+JTAG ports are budgeted 8 ns of the 20 ns period, and in ``shift`` every port gets 3 ns of 10 ns.
+
+3 Clocks and resets
+===================
+
+The block has three clocks with no phase or frequency relation between them. The following table
+gives their periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Reset
+   * - ``clk``
+     - 0.909 ns (1.1 GHz)
+     - 10 ns
+     - ``rst_n``
+   * - ``pclk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - ``presetn``
+   * - ``jtag_tck``
+     - 20 ns (50 MHz)
+     - 20 ns
+     - ``jtag_trst_n``
+
+Each reset is active low and may be asserted and released at any time and in any order, because
+the block synchronizes the release in its own domain. A domain leaves reset two clock edges after
+its reset pin rises, so its clock must run for the release to act. ``jtag_trst_n`` acts without
+``jtag_tck``, so it may be held low through power-up with the test clock stopped. The effect of
+each reset alone is given in the specification.
+
+``rst_n`` is also ARESETn of both AXI interfaces (section 4). ``presetn`` should be the reset of
+the APB bridge that drives the block.
+
+In functional use ``test_mode`` and ``scan_en`` are tied to 0, and ``scan_out`` then stays 0. In
+scan shift both are 1, and the tester drives ``clk`` and ``pclk`` at 100 MHz. The block has 18
+chains, two in each engine and two of the top's own.
+
+4 AXI obligations
+=================
+
+The block's two masters are a 256-bit read master and a 128-bit write master, each with a 40-bit
+address and a 4-bit ID that carries the engine number (0 to 7). The chip must meet the following
+obligations.
+
+- ``rst_n`` is ARESETn of both interfaces, so the interconnect port must be reset with it. No
+  transaction survives a reset on either side.
+- The interconnect must accept 128 outstanding reads from this master, 16 on each of the eight
+  IDs.
+- The block holds its rate of 2,048 cycles a block up to a read latency of about 620 ``clk``
+  cycles (560 ns), from AR handshake to last R beat. The throughput run uses 512 cycles.
+- At 512 cycles of write-response latency about 52 write bursts are in flight.
+- No burst crosses a 4 KB boundary. The read master splits a request that would, and no write
+  burst can. Plane base addresses are 4 KB aligned.
+- Read data of different IDs may interleave, but the beats of one ID must return in order.
+- The output planes must not overlap the input planes.
+
+The masters make no exclusive access. SLVERR and DECERR are reported in the block's status and do
+not stop a frame.
+
+5 Keep-out and bump
+===================
+
+A keep-out of 50 x 50 um is reserved for the ISP's thermal sensor and process monitor. It is
+centred a third of the way in from the west edge and halfway up, which on the first outline is
+(126.7, 228) um from the south-west corner, spanning x = 101.7 to 151.7 um and y = 203 to 253 um.
+It holds no cells and no routing below M8. The bump site over its centre feeds the monitor and is
+not connected to the block's supply. The chip's monitor wiring may use M8 and M9 there, where the
+block's grid also runs.
+
+6 Supplies
+==========
+
+The block has one supply, VDD, with ground VSS. It is signed off for timing at SS 0.63 V 100 C and
+FF 0.77 V 0 C, and for power and IR drop at TT 0.70 V. Supply enters from VDD and VSS bumps on a
+50 um grid over the whole outline, alternating and aligned so that one site lies over the
+keep-out's centre. On the first outline that is 72 sites, of which 71 feed the core.
+
+The grid has rails on M1 and M2 and straps on M5 to M9, and it meets the bumps on M9. Its static
+IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at the workload's power. Of that,
+0.6% is inside each engine and 1.8% is in the top, measured from the bumps, so the package's drop
+is outside it. The sustained workload run gives peak activity and the power, which has not been
+measured yet. For IR analysis each SRAM counts as 2 mW and each ``fakeram_256x128`` as 3 mW,
+16 mW an engine and 128 mW in all.
+
+7 Hand-off views
+================
+
+The Makefile builds the following views for both levels from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``mctf_engine``
+     - ``mctf_top``
+   * - GDS
+     - yes
+     - yes
+   * - LEF abstract
+     - yes
+     - yes
+   * - Liberty timing model
+     - yes
+     - yes
+   * - Gate-level netlist
+     - yes
+     - yes
+   * - SPEF
+     - yes
+     - yes
+   * - SDC, ``func`` and ``shift``
+     - yes
+     - yes
+
+The power grid scripts and the IR maps at 1.25 times peak power are handed over with them.
+
+8 Open items
+============
+
+The design is not signed off. The following items are open.
+
+- RTL freeze has not been declared, and the outline is not fixed.
+- No level has passed sign-off, and the views above come from the best routed database until one
+  does.
+- Scan chain lengths, cell counts, utilization, ``block_cycles``, power and IR drop have not been
+  measured. They come from the synthesis scan report, the floorplan and placement runs, the
+  sustained workload run and the IR analysis at each level.
