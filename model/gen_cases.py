@@ -14,7 +14,7 @@ import mctf_model as model
 
 CASES_FOLDER = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MARGIN       = 160
-LANES        = 32
+LANES        = 16
 
 
 # ============================================================================
