@@ -1,0 +1,50 @@
+# ============================================================================
+# mctf_top_func.sdc : top-level constraints in functional mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+set clk_period  909
+set pclk_period 5000
+set tck_period  20000
+
+# Functional mode holds the clock gates' test enable low, the reset
+# synchronisers in use and scan_out off. scan_en is left free, so the flow
+# also repairs hold on the shift paths.
+set_case_analysis 0 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+set axi_input_budget   360
+set axi_output_budget  400
+set apb_input_budget   2200
+set apb_output_budget  2200
+
+# The test inputs are static while the filter runs, so they get no outside
+# delay here. They are held to the tester's budget in shift mode.
+set test_input_budget  0
+set test_output_budget 400
+set pclk_test_output_budget 2200
+
+source constraints/mctf_top.sdc
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n and presetn are asserted asynchronously and reach only the
+# asynchronous pins of their two-stage reset synchronisers in this mode. Each
+# is bounded to one period of its own clock, and its removal check is dropped
+# because the synchroniser absorbs a release in any phase.
+set_input_delay {*}$clk_arrival  -max 0 [get_ports rst_n]
+set_input_delay {*}$clk_arrival  -min 0 [get_ports rst_n]
+set_input_delay {*}$pclk_arrival -max 0 [get_ports presetn]
+set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n]   $clk_period
+set_false_path -hold                -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
+set_false_path -hold                -from [get_ports presetn]

@@ -1,0 +1,36 @@
+# ============================================================================
+# abstract.tcl : engine LEF and one Liberty view per corner
+# ============================================================================
+
+# Run through the flow's "run" target, once for each corner, so that each
+# view is written in a session holding only its own corner's libraries:
+#   make ... run RUN_SCRIPT=flow/engine/abstract.tcl ABSTRACT_CORNER=slow
+set corner $::env(ABSTRACT_CORNER)
+set stage  $::env(ABSTRACT_STAGE)
+set views  $::env(ENGINE_VIEWS)
+file mkdir $views
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# The model needs only the clock. The SDC's port driver is left out, because
+# write_timing_model would add the clock driver's delay to every arc.
+create_clock -name clk -period 909 [get_ports clk]
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name mctf_engine_$corner -cell_name mctf_engine $views/mctf_engine_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/mctf_engine.lef
+}
