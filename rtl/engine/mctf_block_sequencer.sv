@@ -94,7 +94,10 @@ module mctf_block_sequencer (
   logic [2:0] rows_held;
 
   assign rows_held = row_write_pointer - backend_row_pointer;
-  assign row_ready = (rows_held < 3'd4);
+
+  // Ready falls in the same cycle as the synchronous reset, so that no row is
+  // taken in a cycle whose state the reset then clears
+  assign row_ready = rst_n && (rows_held < 3'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n || frame_restart) begin
