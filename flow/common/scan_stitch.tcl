@@ -159,3 +159,6 @@ dict for {clock chains} $chains_by_clock {
 }
 
 close $report
+
+# Supplies of the cells that placement added
+global_connect

@@ -55,7 +55,7 @@ export SYNTH_ARGS     = -noabc
 
 # The SRAM columns set the height. The width is chosen so that the
 # synthesized cells fill 53% of the area left beside the columns and halos.
-ENGINE_WIDTH  ?= 119.07
+ENGINE_WIDTH  ?= 108.00
 ENGINE_HEIGHT  = 176.04
 CORE_RIGHT     = $(shell awk 'BEGIN { printf "%.2f", $(ENGINE_WIDTH) - 1.08 }')
 
@@ -88,6 +88,7 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/common/region_members.tcl
 export REGION_MEMBERS_TCL     = $(PRE_DETAIL_PLACE_TCL)
+export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/connect_supplies.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -146,9 +146,13 @@ module mctf_blend (
     end
   end
 
+  // Each column has its own enable. A part-select at a variable base comes out
+  // of Yosys as a shift by a negative amount, which Verilator reads as zero.
   always_ff @(posedge clk) begin
-    if (out_valid && (out_column != 2'd3)) begin
-      out_held[16*out_column +: 16] <= out_pixel;
+    for (int column = 0; column < 3; column++) begin
+      if (out_valid && (out_column == 2'(column))) begin
+        out_held[16*column +: 16] <= out_pixel;
+      end
     end
   end
 
@@ -163,29 +167,22 @@ module mctf_blend (
   // --------------------------------------------------------------------------
 
   // Gr sits at even pixels of even rows and Gb at odd pixels of odd rows, so
-  // an odd row completes the level-0 sample that its even row began.
+  // an odd row completes the level-0 sample that its even row began. Each Gb
+  // pixel then passes three registered steps (level 0, level-0 pair, level 1)
+  // before level 2 is formed. Gb pixels come at most every other cycle, so a
+  // step always finds the values of the previous Gb pixel already stored.
   logic [3:0]  out_row;
   logic [2:0]  quad_column;
   logic [2:0]  quad_row;
-  logic [11:0] green_red   [8];
-  logic [12:0] level0_sum;
-  logic [11:0] level0;
-  logic [11:0] level0_held [3];
-  logic [12:0] level0_pair;
-  logic [12:0] level1_upper [4];
-  logic [13:0] level1_sum;
-  logic [11:0] level1;
-  logic [11:0] level1_previous;
-  logic [12:0] level1_pair;
-  logic [12:0] level2_upper [2];
-  logic [13:0] level2_sum;
-  logic [11:0] level2 [4];
+  logic [11:0] green_red [8];
   logic        green_blue;
+  logic [12:0] level0_sum;
 
   assign out_row     = out_index[7:4];
   assign quad_column = {out_index[3:2], out_column[1]};
   assign quad_row    = out_row[3:1];
   assign green_blue  = out_valid && out_row[0] && out_column[0];
+  assign level0_sum  = {1'b0, green_red[quad_column]} + {1'b0, out_pixel[11:0]} + 13'd1;
 
   always_ff @(posedge clk) begin
     if (out_valid && !out_row[0] && !out_column[0]) begin
@@ -193,33 +190,108 @@ module mctf_blend (
     end
   end
 
-  assign level0_sum  = {1'b0, green_red[quad_column]} + {1'b0, out_pixel[11:0]} + 13'd1;
-  assign level0      = level0_sum[12:1];
-  assign level0_pair = {1'b0, level0_held[quad_column[1:0] - 2'd1]} + {1'b0, level0};
-  assign level1_sum  = {1'b0, level1_upper[quad_column[2:1]]} + {1'b0, level0_pair} + 14'd2;
-  assign level1      = level1_sum[13:2];
-  assign level1_pair = {1'b0, level1_previous} + {1'b0, level1};
-  assign level2_sum  = {1'b0, level2_upper[quad_column[2]]} + {1'b0, level1_pair} + 14'd2;
+  // Step 1: level-0 sample
+  logic        level0_valid;
+  logic [2:0]  level0_column;
+  logic [2:0]  level0_row;
+  logic [11:0] level0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level0_valid <= 1'b0;
+    end else begin
+      level0_valid <= green_blue;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (green_blue) begin
-      if (quad_column[1:0] != 2'd3) begin
-        level0_held[quad_column[1:0]] <= level0;
-      end
+      level0_column <= quad_column;
+      level0_row    <= quad_row;
+      level0        <= level0_sum[12:1];
+    end
+  end
 
-      if (quad_column[0]) begin
-        if (!quad_row[0]) begin
-          level1_upper[quad_column[2:1]] <= level0_pair;
+  // Step 2: level-0 pair, and the level-0 row word
+  logic [11:0] level0_held [3];
+  logic        pair_valid;
+  logic [2:0]  pair_column;
+  logic [2:0]  pair_row;
+  logic [12:0] level0_pair;
+
+  always_ff @(posedge clk) begin
+    if (level0_valid && (level0_column[1:0] != 2'd3)) begin
+      level0_held[level0_column[1:0]] <= level0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= level0_valid && level0_column[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (level0_valid && level0_column[0]) begin
+      pair_column <= level0_column;
+      pair_row    <= level0_row;
+      level0_pair <= {1'b0, level0_held[level0_column[1:0] - 2'd1]} + {1'b0, level0};
+    end
+  end
+
+  // Step 3: level-1 sample of an odd quad row
+  logic [12:0] level1_upper [4];
+  logic [13:0] level1_sum;
+  logic        level1_valid;
+  logic [2:0]  level1_column;
+  logic [2:0]  level1_row;
+  logic [11:0] level1;
+
+  assign level1_sum = {1'b0, level1_upper[pair_column[2:1]]} + {1'b0, level0_pair} + 14'd2;
+
+  always_ff @(posedge clk) begin
+    if (pair_valid && !pair_row[0]) begin
+      level1_upper[pair_column[2:1]] <= level0_pair;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level1_valid <= 1'b0;
+    end else begin
+      level1_valid <= pair_valid && pair_row[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pair_valid && pair_row[0]) begin
+      level1_column <= pair_column;
+      level1_row    <= pair_row;
+      level1        <= level1_sum[13:2];
+    end
+  end
+
+  // Step 4: level-1 pair and level 2
+  logic [11:0] level1_previous;
+  logic [12:0] level1_pair;
+  logic [12:0] level2_upper [2];
+  logic [13:0] level2_sum;
+  logic [11:0] level2 [4];
+
+  assign level1_pair = {1'b0, level1_previous} + {1'b0, level1};
+  assign level2_sum  = {1'b0, level2_upper[level1_column[2]]} + {2'b00, level1_previous} + {2'b00, level1} + 14'd2;
+
+  always_ff @(posedge clk) begin
+    if (level1_valid) begin
+      level1_previous <= level1;
+
+      if (level1_column[1]) begin
+        if (!level1_row[1]) begin
+          level2_upper[level1_column[2]] <= level1_pair;
         end else begin
-          level1_previous <= level1;
-
-          if (quad_column[1]) begin
-            if (!quad_row[1]) begin
-              level2_upper[quad_column[2]] <= level1_pair;
-            end else begin
-              level2[{quad_row[2], quad_column[2]}] <= level2_sum[13:2];
-            end
-          end
+          level2[{level1_row[2], level1_column[2]}] <= level2_sum[13:2];
         end
       end
     end
@@ -228,13 +300,16 @@ module mctf_blend (
   assign level2_samples = {level2[3], level2[2], level2[1], level2[0]};
 
   // A completed level-0 word waits at most one cycle for the vector SRAM
+  logic        level0_complete;
   logic [7:0]  level0_address;
   logic [63:0] level0_word;
+
+  assign level0_complete = level0_valid && (level0_column[1:0] == 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       level0_pending <= 1'b0;
-    end else if (green_blue && (quad_column[1:0] == 2'd3)) begin
+    end else if (level0_complete) begin
       level0_pending <= 1'b1;
     end else if (vectors_grant) begin
       level0_pending <= 1'b0;
@@ -242,8 +317,8 @@ module mctf_blend (
   end
 
   always_ff @(posedge clk) begin
-    if (green_blue && (quad_column[1:0] == 2'd3)) begin
-      level0_address <= 8'd144 + {4'd0, quad_row, quad_column[2]};
+    if (level0_complete) begin
+      level0_address <= 8'd144 + {4'd0, level0_row, level0_column[2]};
       level0_word    <= {4'd0, level0, 4'd0, level0_held[2], 4'd0, level0_held[1], 4'd0, level0_held[0]};
     end
   end
