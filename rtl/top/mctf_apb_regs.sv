@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_apb_regs.sv : APB3 register file and interrupt
 // ============================================================================
+
 module mctf_apb_regs (
   input  logic             pclk,
   input  logic             presetn,
@@ -71,6 +72,7 @@ module mctf_apb_regs (
   logic        busy;
   logic [31:0] frame_count;
   logic        pready_q;
+  logic        irq_q;
 
   logic        transfer;
   logic        complete;
@@ -80,6 +82,10 @@ module mctf_apb_regs (
   logic        hold;
   logic        abort;
   logic [31:0] write_bus;
+  logic [27:0] base_value;
+  logic [31:0] read_value;
+  logic        size_clock;
+  logic        params_clock;
 
   // ---------------------------------------------------------------------------
   // Address decode
@@ -106,8 +112,8 @@ module mctf_apb_regs (
   // ---------------------------------------------------------------------------
   // The request rises only between configuration writes, and while it is high
   // every configuration write waits, so the clk domain reads still registers.
-  // It is withdrawn when the clk domain enters reset or starts memory BIST,
-  // neither of which can happen while the snapshot is being read.
+  // A clk reset withdraws it and abandons the read. A BIST run also withdraws
+  // it, and a run never starts while the snapshot is being read.
   assign transfer       = apb_psel & !(apb_penable & pready_q);
   assign complete       = apb_psel & apb_penable & pready_q;
   assign write_complete = complete & apb_pwrite;
@@ -129,16 +135,15 @@ module mctf_apb_regs (
     end
   end
 
-  // No transfer completes while the register file is in reset.
+  // No transfer completes and no interrupt shows while the register file is
+  // in reset, from the moment presetn falls.
   assign apb_pready = pready_q & presetn;
+  assign irq        = irq_q & presetn;
 
   // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
   assign noise_index = word[5:0];
-
-  logic [27:0] base_value;
-  logic [31:0] read_value;
 
   always_comb begin
     case (word[2:0])
@@ -193,7 +198,7 @@ module mctf_apb_regs (
       irq_status    <= 4'd0;
       busy          <= 1'b0;
       frame_count   <= 32'd0;
-      irq           <= 1'b0;
+      irq_q         <= 1'b0;
     end else begin
       if (write_complete && is_ctrl) begin
         no_reference <= apb_pwdata[1];
@@ -219,7 +224,7 @@ module mctf_apb_regs (
       irq_status <= (irq_status & ~((write_complete && is_irq_status) ? apb_pwdata[3:0] : 4'd0))
                   | {write_error, read_error, abort, frame_done};
 
-      irq <= ((irq_status & {irq_enable[2], irq_enable[2], irq_enable[1], irq_enable[0]}) != 4'd0);
+      irq_q <= ((irq_status & {irq_enable[2], irq_enable[2], irq_enable[1], irq_enable[0]}) != 4'd0);
     end
   end
 
@@ -228,9 +233,6 @@ module mctf_apb_regs (
   // ---------------------------------------------------------------------------
   // Reset loads zero through the register clock gates.
   assign write_bus = apb_pwdata & {32{presetn}};
-
-  logic size_clock;
-  logic params_clock;
 
   mctf_clock_gate u_size_gate (
     .clk         (pclk),

@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_axi_reader.sv : 256-bit AXI4 read master for eight engines
 // ============================================================================
+
 module mctf_axi_reader (
   input  logic                 clk,
   input  logic                 rst_n,

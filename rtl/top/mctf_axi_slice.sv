@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_axi_slice.sv : two-entry AXI port slice with credit return
 // ============================================================================
+
 module mctf_axi_slice #(
   parameter int WIDTH = 8
 ) (

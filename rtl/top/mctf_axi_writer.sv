@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_axi_writer.sv : 128-bit AXI4 write master for eight engines
 // ============================================================================
+
 module mctf_axi_writer (
   input  logic              clk,
   input  logic              rst_n,
@@ -49,6 +50,7 @@ module mctf_axi_writer (
 
   localparam logic [1:0] PLANE_OUTPUT = 2'd0;
   localparam logic [1:0] PLANE_LEVEL0 = 2'd1;
+  localparam logic [1:0] PLANE_LEVEL2 = 2'd2;
 
   logic [1:0]         merge_valid;
   logic [1:0][1:0]    merge_engine;
@@ -209,11 +211,19 @@ module mctf_axi_writer (
   logic [1:0] pick_ready;
   logic       pick_move;
 
+  logic        select_valid;
+  logic        select_slot;
+  logic [12:0] select_line;
+  logic [10:0] select_column;
+  logic [2:0]  select_plane;
+  logic        select_move;
+  logic        select_clock;
+
   logic        product_valid;
   logic        product_slot;
   logic [14:0] product_low;
   logic [14:0] product_high;
-  logic [1:0]  product_plane;
+  logic [2:0]  product_plane;
   logic [10:0] product_column;
   logic        product_move;
   logic        product_clock;
@@ -245,7 +255,8 @@ module mctf_axi_writer (
     end
   end
 
-  assign pick_move    = pick_valid & !product_valid;
+  assign pick_move    = pick_valid & !select_valid;
+  assign select_move  = select_valid & !product_valid;
   assign product_move = product_valid & !offset_valid;
   assign offset_move  = offset_valid & !issue_valid;
 
@@ -264,44 +275,75 @@ module mctf_axi_writer (
   end
 
   // ---------------------------------------------------------------------------
+  // Address pipeline: slot fields
+  // ---------------------------------------------------------------------------
+  // The plane is kept one-hot from here on (OUT, OUT_L0, OUT_L2).
+  logic [1:0] pick_plane_code;
+  logic [2:0] pick_plane;
+
+  assign pick_plane_code = pick_slot ? slot_plane[1] : slot_plane[0];
+  assign pick_plane      = {pick_plane_code == PLANE_LEVEL2,
+                            pick_plane_code == PLANE_LEVEL0,
+                            pick_plane_code == PLANE_OUTPUT};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= pick_move | (select_valid & !select_move);
+    end
+  end
+
+  mctf_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (pick_move),
+    .test_enable (test_mode),
+    .gated_clock (select_clock)
+  );
+
+  always_ff @(posedge select_clock) begin
+    select_slot   <= pick_slot;
+    select_line   <= pick_slot ? slot_line[1] : slot_line[0];
+    select_column <= pick_slot ? slot_column[1] : slot_column[0];
+    select_plane  <= pick_plane;
+  end
+
+  // ---------------------------------------------------------------------------
   // Address pipeline: line times blocks per row
   // ---------------------------------------------------------------------------
-  logic [12:0] pick_line;
   logic [14:0] low_sum;
   logic [14:0] high_sum;
 
-  assign pick_line = pick_slot ? slot_line[1] : slot_line[0];
-
   always_comb begin
-    low_sum  = ({2'd0, pick_line} & {15{frame_blocks[0]}})
-             + ({1'd0, pick_line, 1'b0} & {15{frame_blocks[1]}})
-             + ({pick_line, 2'b0} & {15{frame_blocks[2]}});
-    high_sum = ({2'd0, pick_line} & {15{frame_blocks[3]}})
-             + ({1'd0, pick_line, 1'b0} & {15{frame_blocks[4]}})
-             + ({pick_line, 2'b0} & {15{frame_blocks[5]}});
+    low_sum  = ({2'd0, select_line} & {15{frame_blocks[0]}})
+             + ({1'd0, select_line, 1'b0} & {15{frame_blocks[1]}})
+             + ({select_line, 2'b0} & {15{frame_blocks[2]}});
+    high_sum = ({2'd0, select_line} & {15{frame_blocks[3]}})
+             + ({1'd0, select_line, 1'b0} & {15{frame_blocks[4]}})
+             + ({select_line, 2'b0} & {15{frame_blocks[5]}});
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
     end else begin
-      product_valid <= pick_move | (product_valid & !product_move);
+      product_valid <= select_move | (product_valid & !product_move);
     end
   end
 
   mctf_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (pick_move),
+    .enable      (select_move),
     .test_enable (test_mode),
     .gated_clock (product_clock)
   );
 
   always_ff @(posedge product_clock) begin
-    product_slot   <= pick_slot;
+    product_slot   <= select_slot;
     product_low    <= low_sum;
     product_high   <= high_sum;
-    product_plane  <= pick_slot ? slot_plane[1] : slot_plane[0];
-    product_column <= pick_slot ? slot_column[1] : slot_column[0];
+    product_plane  <= select_plane;
+    product_column <= select_column;
   end
 
   // ---------------------------------------------------------------------------
@@ -319,20 +361,12 @@ module mctf_axi_writer (
   logic [13:0] page_count;
 
   always_comb begin
-    case (product_plane)
-      PLANE_OUTPUT: begin
-        low_shifted  = {3'd0, product_low, 4'd0};
-        high_shifted = {product_high, 7'd0};
-      end
-      PLANE_LEVEL0: begin
-        low_shifted  = {4'd0, product_low, 3'd0};
-        high_shifted = {1'd0, product_high, 6'd0};
-      end
-      default: begin
-        low_shifted  = {6'd0, product_low, 1'd0};
-        high_shifted = {3'd0, product_high, 4'd0};
-      end
-    endcase
+    low_shifted  = ({3'd0, product_low, 4'd0} & {22{product_plane[0]}})
+                 | ({4'd0, product_low, 3'd0} & {22{product_plane[1]}})
+                 | ({6'd0, product_low, 1'd0} & {22{product_plane[2]}});
+    high_shifted = ({product_high, 7'd0} & {22{product_plane[0]}})
+                 | ({1'd0, product_high, 6'd0} & {22{product_plane[1]}})
+                 | ({3'd0, product_high, 4'd0} & {22{product_plane[2]}});
     save_sum   = low_shifted ^ high_shifted ^ {11'd0, product_column};
     save_carry = {(low_shifted[20:0] & high_shifted[20:0])
                 | (low_shifted[20:0] & {10'd0, product_column})
@@ -360,13 +394,9 @@ module mctf_axi_writer (
   // base addition.
   logic [27:0] plane_base;
 
-  always_comb begin
-    case (product_plane)
-      PLANE_OUTPUT: plane_base = base_output;
-      PLANE_LEVEL0: plane_base = base_output_level0;
-      default:      plane_base = base_output_level2;
-    endcase
-  end
+  assign plane_base = (base_output & {28{product_plane[0]}})
+                    | (base_output_level0 & {28{product_plane[1]}})
+                    | (base_output_level2 & {28{product_plane[2]}});
 
   always_ff @(posedge offset_clock) begin
     offset_slot  <= product_slot;
@@ -603,7 +633,7 @@ module mctf_axi_writer (
     end else begin
       idle <= (merge_busy == 2'd0)
             & (slot_beats[0] == 2'd0) & (slot_beats[1] == 2'd0)
-            & !pick_valid & !product_valid & !offset_valid & !issue_valid
+            & !pick_valid & !select_valid & !product_valid & !offset_valid & !issue_valid
             & !aw_stage_valid & !w_stage_valid
             & (address_credits == 2'd2) & (data_credits == 2'd2)
             & (outstanding == 7'd0);

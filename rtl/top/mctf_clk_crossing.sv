@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_clk_crossing.sv : clk side of the pclk and TAP crossings
 // ============================================================================
+
 module mctf_clk_crossing (
   input  logic clk,
   input  logic rst_n,

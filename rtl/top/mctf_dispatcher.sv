@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_dispatcher.sv : frame start, snapshot, block-row dispatch, completion
 // ============================================================================
+
 module mctf_dispatcher (
   input  logic                 clk,
   input  logic                 rst_n,

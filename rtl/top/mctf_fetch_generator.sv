@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_fetch_generator.sv : fetch address generator of one engine
 // ============================================================================
+
 module mctf_fetch_generator (
   input  logic        clk,
   input  logic        rst_n,
@@ -59,12 +60,12 @@ module mctf_fetch_generator (
   logic [14:0] line_triple;
   logic [20:0] line_shifted;
   logic [20:0] triple_shifted;
-  logic [1:0]  pair;
+  logic [7:0]  pairs;
   logic [20:0] operand;
   logic [11:0] low_sum;
   logic [9:0]  high_sum;
 
-  logic [6:0]  page_beat;
+  logic        split_next;
   logic        issue_split;
   logic        issue_done;
   logic        split_grant;
@@ -106,9 +107,10 @@ module mctf_fetch_generator (
   // ---------------------------------------------------------------------------
   // Line offset
   // ---------------------------------------------------------------------------
-  // Three steps add the line times two bits of the row width each. The two
-  // halves of the accumulator have separate carry chains to fit the cycle,
-  // so a fourth step adds the last carry.
+  // Three steps add the line times two bits of the row width each, taken from
+  // a copy of the row width made at load. The two halves of the accumulator
+  // have separate carry chains to fit the cycle, so a fourth step adds the
+  // last carry.
   assign stepping = compute_valid & (compute_step != 3'd4);
   assign issuing  = compute_valid & (compute_step == 3'd4);
 
@@ -131,14 +133,7 @@ module mctf_fetch_generator (
       end
     endcase
 
-    case (compute_step)
-      3'd0:    pair = frame_blocks[1:0];
-      3'd1:    pair = frame_blocks[3:2];
-      3'd2:    pair = frame_blocks[5:4];
-      default: pair = 2'd0;
-    endcase
-
-    case (pair)
+    case (pairs[1:0])
       2'd1:    operand = multiple;
       2'd2:    operand = {multiple[19:0], 1'b0};
       2'd3:    operand = triple;
@@ -153,12 +148,12 @@ module mctf_fetch_generator (
   // Burst issue and 4 KB split
   // ---------------------------------------------------------------------------
   // Only a request that starts in one of the last two beats of a page can
-  // cross it. The second burst starts at beat zero of the next page, and the
-  // shared address stage adds that page.
-  assign page_beat   = accumulator[6:0];
-  assign issue_split = ((page_beat == 7'd127) && (compute_beats != 2'd1))
-                     || ((page_beat == 7'd126) && (compute_beats == 2'd3));
-  assign first_beats = issue_split ? (2'd0 - page_beat[1:0]) : compute_beats;
+  // cross it. The low bits of the accumulator are final before the carry
+  // step, so the split is registered then. The second burst starts at beat
+  // zero of the next page, and the shared address stage adds that page.
+  assign split_next  = ((accumulator[6:0] == 7'd127) && (compute_beats != 2'd1))
+                     || ((accumulator[6:0] == 7'd126) && (compute_beats == 2'd3));
+  assign first_beats = issue_split ? (2'd0 - accumulator[1:0]) : compute_beats;
   assign issue_done  = burst_grant & !issue_split;
   assign split_grant = burst_grant & issue_split;
 
@@ -196,6 +191,8 @@ module mctf_fetch_generator (
     if (compute_load) begin
       accumulator   <= {11'd0, request_column};
       carry         <= 1'b0;
+      pairs         <= {2'd0, frame_blocks};
+      issue_split   <= 1'b0;
       multiple      <= line_shifted;
       triple        <= triple_shifted;
       compute_plane <= request_plane;
@@ -204,12 +201,15 @@ module mctf_fetch_generator (
     end else if (stepping) begin
       accumulator <= {high_sum, low_sum[10:0]};
       carry       <= low_sum[11];
+      pairs       <= {2'd0, pairs[7:2]};
+      issue_split <= split_next;
       multiple    <= {multiple[18:0], 2'd0};
       triple      <= {triple[18:0], 2'd0};
     end else begin
       accumulator[6:0] <= 7'd0;
       compute_beats    <= compute_beats - first_beats;
       next_page        <= 1'b1;
+      issue_split      <= 1'b0;
     end
   end
 

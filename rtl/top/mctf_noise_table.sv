@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_noise_table.sv : noise-model table, 64 variance entries
 // ============================================================================
+
 module mctf_noise_table (
   input  logic        pclk,
   input  logic        presetn,

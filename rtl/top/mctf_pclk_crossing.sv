@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_pclk_crossing.sv : clk-domain events and levels into pclk
 // ============================================================================
+
 module mctf_pclk_crossing (
   input  logic pclk,
   input  logic presetn,

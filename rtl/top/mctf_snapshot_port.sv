@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_snapshot_port.sv : word-serial capture of the frame configuration
 // ============================================================================
+
 module mctf_snapshot_port (
   input  logic             clk,
   input  logic             rst_n,

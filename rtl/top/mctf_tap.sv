@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_tap.sv : IEEE 1149.1 test access port with memory BIST
 // ============================================================================
+
 module mctf_tap (
   input  logic jtag_tck,
   input  logic jtag_tms,

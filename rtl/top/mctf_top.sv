@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_top.sv : Barchan-MCTF top level with eight engines
 // ============================================================================
+
 module mctf_top (
   input  logic         clk,
   input  logic         rst_n,
@@ -92,9 +93,9 @@ module mctf_top (
   );
 
   // Reset pipeline
-  // The top's clk logic takes the first stage, and each engine has its own
-  // second-stage flop beside its interface, so the engines leave reset one
-  // cycle after the top and every engine net is short.
+  // The top's clk logic takes the first stage, and each engine has a
+  // second-stage flop of its own, so the engines leave reset one cycle after
+  // the top and no reset net spans the die.
   always_ff @(posedge clk) begin
     core_reset_n   <= clk_reset_n;
     engine_reset_n <= {8{core_reset_n}};

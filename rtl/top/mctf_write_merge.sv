@@ -1,6 +1,7 @@
 // ============================================================================
 // mctf_write_merge.sv : merge of four engine write streams
 // ============================================================================
+
 module mctf_write_merge (
   input  logic              clk,
   input  logic              rst_n,
