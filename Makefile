@@ -16,6 +16,7 @@ ORFS_TOP    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ENGINE_RESULTS = build/flow/engine/results/asap7/mctf_engine/base
 TOP_RESULTS    = build/flow/top/results/asap7/mctf_top/base
 ENGINE_VIEWS   = build/flow/engine/abstract
+TOP_BLACKBOX   = build/flow/top/results/asap7/mctf_top/blackbox
 
 STAGE = sh scripts/stage.sh
 
@@ -25,7 +26,7 @@ TOP_SOURCES    = rtl/lib rtl/top constraints flow/top flow/common
 .PHONY: all ci bench model cases signoff handoff clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
 .PHONY: engine-cts engine-route engine-finish engine-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish
+.PHONY: top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-finish
 .PHONY: check-floorplan early
 
 all: ci
@@ -90,6 +91,12 @@ engine-views: engine-finish
 # Top flow
 # ----------------------------------------------------------------------------
 
+# The engine as a black box, for the early run in integration
+top-synth-blackbox:
+	$(STAGE) top-synth-blackbox $(TOP_BLACKBOX)/1_2_yosys.v "rtl/lib rtl/engine $(TOP_SOURCES)" \
+	  $(ORFS_TOP) ENGINE_BLACKBOX=1 do-yosys-canonicalize do-yosys
+	RESULTS_DIR=$(TOP_BLACKBOX) yosys -q -c flow/top/blackbox_netlist.tcl
+
 top-synth:
 	$(STAGE) top-synth $(TOP_RESULTS)/1_synth.odb "$(TOP_SOURCES)" \
 	  $(ORFS_TOP) do-yosys-canonicalize do-yosys do-1_synth
@@ -121,8 +128,9 @@ top-finish: top-route
 check-floorplan: engine-place-global
 	LEVEL=engine ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
-early: engine-place-global
+early: engine-place-global top-synth-blackbox
 	signoff run signoff/mctf_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/mctf_top.toml --early $(TOP_BLACKBOX)/mctf_top_blackbox.v
 
 # ----------------------------------------------------------------------------
 # Continuous integration

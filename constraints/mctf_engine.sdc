@@ -23,11 +23,13 @@ set_load 5.0 [all_outputs]
 
 source constraints/mctf_derates.sdc
 
-# The SRAM macros have a typical view only, so they take twice the derate
+# The SRAM macros have a typical view only, so they take twice the derate.
+# Their setup and hold checks are both raised by it, because a hold check
+# scaled below 1 would shrink the hold requirement.
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -early 0.90 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
   set_timing_derate -late  1.10 -cell_check [get_lib_cells */$macro]
 }
 

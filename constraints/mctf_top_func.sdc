@@ -19,15 +19,15 @@ set_case_analysis 0 [get_ports test_mode]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-set axi_input_budget   360
-set axi_output_budget  400
-set apb_input_budget   2200
-set apb_output_budget  2200
+set axi_input_budget        360
+set axi_output_budget       400
+set apb_input_budget        2200
+set apb_output_budget       2200
 
-# The test inputs are static while the filter runs, so they get no outside
-# delay here. They are held to the tester's budget in shift mode.
-set test_input_budget  0
-set test_output_budget 400
+# The test ports hold still while the filter runs, and they take the AXI
+# budgets
+set test_input_budget       360
+set test_output_budget      400
 set pclk_test_output_budget 2200
 
 source constraints/mctf_top.sdc
@@ -48,3 +48,14 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n]   $clk_period
 set_false_path -hold                -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
 set_false_path -hold                -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+# scan_en changes only at the tester's 100 MHz, between shift and capture,
+# and never while the filter runs. Its paths to the clk registers get ten clk
+# cycles (9.09 ns, under one 10 ns tester period), and hold stays on the
+# launch edge.
+set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]

@@ -20,12 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 # Tester ports take 3 ns of the 10 ns shift period
-set axi_input_budget   3000
-set axi_output_budget  3000
-set apb_input_budget   3000
-set apb_output_budget  3000
-set test_input_budget  3000
-set test_output_budget 3000
+set axi_input_budget        3000
+set axi_output_budget       3000
+set apb_input_budget        3000
+set apb_output_budget       3000
+set test_input_budget       3000
+set test_output_budget      3000
 set pclk_test_output_budget 3000
 
 source constraints/mctf_top.sdc

@@ -24,3 +24,25 @@ produce the figure.
      - Cells
      - Area (um2)
      - Record
+   * - engine/base
+     - mctf_engine, LANES 32, 119.07 um wide
+     - detailed placement
+     - -176.1
+     - -124.8
+     - -9.1 (ideal clocks)
+     - \-
+     - \-
+     - 57,928
+     - 8,207
+     - 01_trial_synthesis.rst
+   * - engine16
+     - mctf_engine, LANES 16, 108 um wide
+     - detailed placement
+     - -140.6
+     - -69.4
+     - 7 endpoints (ideal clocks)
+     - \-
+     - \-
+     - 45,037
+     - 6,226
+     - 02_engine16_place.rst

@@ -158,26 +158,67 @@ verdict "supply layers" [expr {[llength $high_supply] == 0}] \
 # Macros
 # ----------------------------------------------------------------------------
 
+# A signal pin of a placed macro lies on a routing track of its layer, the
+# grid that place_macro snaps to
+proc pin_on_track {block term} {
+  set mpin  [lindex [[$term getMTerm] getMPins] 0]
+  set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+  set tracks [$block findTrackGrid $layer]
+  if {$tracks eq "NULL"} {
+    return 0
+  }
+  set box [$term getBBox]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set lines  [$tracks getGridY]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set lines  [$tracks getGridX]
+  }
+  expr {[lsearch -exact -integer -sorted $lines $centre] >= 0}
+}
+
+# Every macro placed, on the manufacturing grid with its pins on tracks,
+# inside the core and apart from the others
 set grid [$tech getManufacturingGrid]
 set bad_grid {}
-set bad_place {}
+set bad_status {}
+set outside {}
+set overlapping {}
 foreach inst $macros {
   set box [$inst getBBox]
   if {[$box xMin] % $grid || [$box yMin] % $grid} {
     lappend bad_grid [$inst getName]
   }
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
-      || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
-    lappend bad_place [$inst getName]
+  set off_track 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ni {POWER GROUND} && ![pin_on_track $block $term]} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    lappend bad_grid "[$inst getName] ($off_track pins off track)"
+  }
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+    lappend bad_status "[$inst getName] [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
   }
   foreach other $macros {
     if {$other ne $inst && [overlap $box [$other getBBox]] > 0} {
-      lappend bad_place [$inst getName]
+      lappend overlapping [$inst getName]
     }
   }
 }
-verdict "macro grid" [expr {[llength $bad_grid] == 0}] "[llength $macros] macros, off the manufacturing grid: [lsort -unique $bad_grid]"
-verdict "macro placement" [expr {[llength $bad_place] == 0}] "fixed, inside the die and apart; failing: [lsort -unique $bad_place]"
+verdict "macro grid" [expr {[llength $bad_grid] == 0}] \
+  "[llength $macros] macros, off the manufacturing grid or the pin tracks: [lsort -unique $bad_grid]"
+verdict "macro status" [expr {[llength $macros] > 0 && [llength $bad_status] == 0}] \
+  "[llength $macros] macros fixed or placed; failing: $bad_status"
+verdict "macro core" [expr {[llength $outside] == 0}] \
+  "[llength $macros] macros inside the core; outside: [lsort -unique $outside]"
+verdict "macro overlap" [expr {[llength $overlapping] == 0}] \
+  "[llength $macros] macros apart; overlapping: [lsort -unique $overlapping]"
 
 proc macro_by_name {macros pattern} {
   foreach inst $macros {
@@ -253,6 +294,30 @@ if {$level eq "engine"} {
   verdict "engine rows" [expr {[llength $wrong] == 0}] \
     [expr {[llength $wrong] ? [join $wrong {, }] : "lower row MX, upper row R0, channels 10 to 12 um"}]
 }
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+
+# Every power pin of every instance on VDD and every ground pin on VSS
+set supply_pins 0
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach term [$inst getITerms] {
+    set type [[$term getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    set net    [$term getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$term getMTerm] getName]"
+    }
+  }
+}
+verdict "supply pins" [expr {$supply_pins > 0 && [llength $unconnected] == 0}] \
+  "$supply_pins supply pins, [llength $unconnected] not on VDD or VSS [lrange $unconnected 0 4]"
 
 # ----------------------------------------------------------------------------
 # Keep-out

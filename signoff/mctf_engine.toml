@@ -52,3 +52,26 @@ reason = "scan flops are swapped in and the two chains stitched by the flow afte
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every engine port is launched or captured by a register in the top's spine,
+# so the engine takes the top's AXI budgets (specification section 9)
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/mctf_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The test ports in functional mode, where they hold still, keep the AXI budgets
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.360]
+output_ns = [0.0, 0.400]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

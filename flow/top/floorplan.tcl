@@ -51,6 +51,9 @@ set engine_width  [microns [$engine_master getWidth]]
 set engine_height [microns [$engine_master getHeight]]
 set row_left      [expr {($core_left + $core_right - 4 * $engine_width - 3 * $channel) / 2}]
 set lower_y       [expr {$core_bottom + $south_strip}]
+if {$row_left < $core_left} {
+  utl::error FLW 936 "four [format %.2f $engine_width] um engines with $channel um channels do not fit the core"
+}
 set upper_y       [expr {$core_top - $engine_height}]
 
 dict for {number inst} $engines {
@@ -119,12 +122,15 @@ foreach row [$block getRows] {
 # Placement regions
 # ----------------------------------------------------------------------------
 
-# The top's own cells are fenced into three regions, each sized from its
-# cells' area for 58% utilization: the pclk and TAP logic at the spine's west
-# end beside the west pins, the clk logic east of the keep-out about the die's
-# centre, and the AXI port stage in the middle of the south strip. The rest
-# of the spine is left to repeaters, pipeline flops and decap.
+# The top's own cells are fenced into three regions: the pclk and TAP logic
+# at the spine's west end beside the west pins, the clk logic east of the
+# keep-out about the die's centre, and the AXI port stage in the middle of
+# the south strip. The rest of the spine is left to repeaters, pipeline flops
+# and decap. Each region is sized for 58% utilization once placed, so its
+# cells' area at the floorplan is raised by TOP_REGION_GROWTH, the growth
+# that repair, resizing and the buffers joining the region bring by then.
 set utilization 0.58
+set growth      $::env(TOP_REGION_GROWTH)
 set halo        2.0
 
 proc region_members {block patterns} {
@@ -159,14 +165,39 @@ proc cell_area {members} {
   return $area
 }
 
-proc fence {block name box members} {
+# Region edges snap inward to the site grid and the row boundaries. The
+# detailed placer rejects a cell that overhangs its region by part of a site,
+# which an edge between sites allows.
+set site_row    [lindex [$block getRows] 0]
+set site_width  [microns [[$site_row getSite] getWidth]]
+set row_height  [microns [[$site_row getSite] getHeight]]
+
+set site_grid   [list $core_left $core_bottom $site_width $row_height]
+
+proc snap {value origin step direction} {
+  set steps [expr {($value - $origin) / $step}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  expr {$origin + $steps * $step}
+}
+
+proc fence {block name box grid members} {
+  lassign $box left bottom right top
+  lassign $grid origin_x origin_y step_x step_y
+  set left   [snap $left   $origin_x $step_x up]
+  set right  [snap $right  $origin_x $step_x down]
+  set bottom [snap $bottom $origin_y $step_y up]
+  set top    [snap $top    $origin_y $step_y down]
+
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+  odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  utl::info FLW 934 "region $name holds [llength $members] cells in [format %.1f [cell_area $members]] um2"
+  set area     [cell_area $members]
+  set capacity [expr {($right - $left) * ($top - $bottom)}]
+  utl::info FLW 934 [format "region %s holds %d cells in %.1f um2, %.1f%% of its %.1f um2" \
+    $name [llength $members] $area [expr {100.0 * $area / $capacity}] $capacity]
 }
 
 set west_cells  [region_members $block $::env(TOP_WEST_CELLS)]
@@ -185,22 +216,23 @@ set spine_tall [expr {$spine_high - $spine_low}]
 
 # The west region is a 12 um column from the spine's south side, as tall as
 # its cells need, beside the west pins
-set west_width  [expr {max(12.0, [cell_area $west_cells] / $utilization / $spine_tall)}]
-set west_height [expr {[cell_area $west_cells] / $utilization / $west_width}]
+set west_area   [expr {[cell_area $west_cells] * $growth / $utilization}]
+set west_width  [expr {max(12.0, $west_area / $spine_tall)}]
+set west_height [expr {$west_area / $west_width}]
 fence $block spine_west \
-  [list $core_left $spine_low [expr {$core_left + $west_width}] [expr {$spine_low + $west_height}]] $west_cells
+  [list $core_left $spine_low [expr {$core_left + $west_width}] [expr {$spine_low + $west_height}]] $site_grid $west_cells
 
-set centre_width [expr {[cell_area $centre_cells] / $utilization / $spine_tall}]
+set centre_width [expr {[cell_area $centre_cells] * $growth / $utilization / $spine_tall}]
 set centre_left  [expr {max($keepout_right + $halo, $die_width / 2.0 - $centre_width / 2.0)}]
 fence $block spine_centre \
-  [list $centre_left $spine_low [expr {$centre_left + $centre_width}] $spine_high] $centre_cells
+  [list $centre_left $spine_low [expr {$centre_left + $centre_width}] $spine_high] $site_grid $centre_cells
 
 set strip_low   $core_bottom
 set strip_high  [expr {$lower_y - $halo}]
-set south_width [expr {[cell_area $south_cells] / $utilization / ($strip_high - $strip_low)}]
+set south_width [expr {[cell_area $south_cells] * $growth / $utilization / ($strip_high - $strip_low)}]
 fence $block south_strip \
   [list [expr {$die_width / 2.0 - $south_width / 2.0}] $strip_low [expr {$die_width / 2.0 + $south_width / 2.0}] $strip_high] \
-  $south_cells
+  $site_grid $south_cells
 
 if {$west_width + $halo > $keepout_left || $centre_left + $centre_width > $core_right} {
   utl::error FLW 935 "the spine regions do not fit beside the keep-out"
