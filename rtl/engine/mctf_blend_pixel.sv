@@ -84,12 +84,11 @@ module mctf_blend_pixel (
   logic [8:0]  weight_gain;
   logic [3:0]  weight_increment;
 
-  logic        motion_2;
-  logic        negative_2;
-  logic [11:0] magnitude_2;
-  logic [11:0] reference_2;
-  logic [8:0]  weight_gain_2;
-  logic [3:0]  weight_increment_2;
+  logic               motion_2;
+  logic signed [12:0] difference_2;
+  logic [11:0]        reference_2;
+  logic [8:0]         weight_gain_2;
+  logic [3:0]         weight_increment_2;
 
   for (genvar i = 0; i < 9; i++) begin : g_square_row
     assign square_row[i] = magnitude_1[i] ? (((18'(magnitude_1[8:0]) >> (i + 1)) << (2 * i + 2)) | (18'd1 << (2 * i))) : 18'd0;
@@ -141,8 +140,7 @@ module mctf_blend_pixel (
 
   always_ff @(posedge clk) begin
     motion_2           <= magnitude_large || !excess[19];
-    negative_2         <= negative_1;
-    magnitude_2        <= magnitude_1;
+    difference_2       <= {negative_1, magnitude_1 ^ {12{negative_1}}};
     reference_2        <= reference_1;
     weight_gain_2      <= weight_gain;
     weight_increment_2 <= weight_increment;
@@ -155,30 +153,32 @@ module mctf_blend_pixel (
   // out = r + ((d * G + 128) >>> 8) is (256 r + 128 + d * G) >> 8, and the
   // result lies between r and c, so twenty bits of the sum suffice. The sum is
   // split at bit 4 of the gain: d * G[3:0] and d * G[8:4] + 16 r + 8 are
-  // formed here and joined in stage 4.
-  logic [8:0]         gain;
+  // formed here and joined in stage 4. Motion takes gain 256, which is
+  // d * 16 in the high part and nothing in the low part, so the motion
+  // select comes after the products.
   logic [3:0]         weight_next;
-  logic signed [12:0] difference_2;
   logic signed [16:0] product_low;
   logic signed [15:0] product_high;
+  logic [15:0]        weighted_high;
+  logic [15:0]        motion_high;
   logic [15:0]        partial_high;
 
   logic [12:0]        partial_low_3;
   logic [15:0]        partial_high_3;
   logic [3:0]         weight_3;
 
-  // Motion takes weight 0, so gain 256 and a new weight of 1
-  assign gain        = motion_2 ? 9'd256 : weight_gain_2;
+  // Motion takes weight 0, so a new weight of 1
   assign weight_next = motion_2 ? 4'd1 : weight_increment_2;
 
-  assign difference_2 = {negative_2, magnitude_2 ^ {12{negative_2}}};
-  assign product_low  = difference_2 * $signed({1'b0, gain[3:0]});
-  assign product_high = difference_2 * $signed({1'b0, gain[8:4]});
-  assign partial_high = product_high + {reference_2, 4'h8};
+  assign product_low   = difference_2 * $signed({1'b0, weight_gain_2[3:0]});
+  assign product_high  = difference_2 * $signed({1'b0, weight_gain_2[8:4]});
+  assign weighted_high = product_high + {reference_2, 4'h8};
+  assign motion_high   = {difference_2[11:0], 4'd0} + {reference_2, 4'h8};
+  assign partial_high  = motion_2 ? motion_high : weighted_high;
 
   // Bits 3:0 of d * G[3:0] cannot carry into the result
   always_ff @(posedge clk) begin
-    partial_low_3  <= product_low[16:4];
+    partial_low_3  <= motion_2 ? 13'd0 : product_low[16:4];
     partial_high_3 <= partial_high;
     weight_3       <= weight_next;
   end

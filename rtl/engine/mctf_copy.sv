@@ -77,6 +77,17 @@ module mctf_copy #(
   // Descriptor fields
   // --------------------------------------------------------------------------
 
+  // The head is copied with each beat's read and stays at the head until its
+  // last beat is done, so the queue's read multiplexer stays out of the
+  // write paths.
+  logic [18:0] descriptor;
+
+  always_ff @(posedge clk) begin
+    if ((state == READ) && copy_read_grant) begin
+      descriptor <= descriptor_data;
+    end
+  end
+
   logic [1:0] kind;
   logic [1:0] beats;
   logic       last_of_job;
@@ -87,15 +98,15 @@ module mctf_copy #(
   logic [2:0] last_patch_word;
   logic [7:0] band_address;
 
-  assign kind               = descriptor_data[1:0];
-  assign beats              = descriptor_data[3:2];
-  assign last_of_job        = descriptor_data[4];
-  assign slot               = descriptor_data[5];
-  assign row                = descriptor_data[10:6];
-  assign offset             = descriptor_data[13:11];
-  assign first_word_in_beat = descriptor_data[15:14];
-  assign last_patch_word    = descriptor_data[18:16];
-  assign band_address       = descriptor_data[12:5];
+  assign kind               = descriptor[1:0];
+  assign beats              = descriptor[3:2];
+  assign last_of_job        = descriptor[4];
+  assign slot               = descriptor[5];
+  assign row                = descriptor[10:6];
+  assign offset             = descriptor[13:11];
+  assign first_word_in_beat = descriptor[15:14];
+  assign last_patch_word    = descriptor[18:16];
+  assign band_address       = descriptor[12:5];
 
   // --------------------------------------------------------------------------
   // Ring occupancy
@@ -134,6 +145,7 @@ module mctf_copy #(
   logic [3:0]  word_step;
   logic [3:0]  next_word_step;
   logic [1:0]  first_word;
+  logic [2:0]  first_select;
   logic        has_words;
   logic        last_word;
   logic [2:0]  select;
@@ -142,26 +154,29 @@ module mctf_copy #(
   assign word_step      = {1'b0, offset} + {1'b0, word, 1'b0} + 4'd1;
   assign next_word_step = word_step + 4'd2;
 
+  // The 32-bit step of the word being written is kept in a register, which
+  // advances by two with the word, so the beat select needs no adder in
+  // front of the SRAM write data.
   always_comb begin
-    first_word = 2'd0;
-    has_words  = 1'b1;
-    last_word  = 1'b1;
-    select     = 3'd0;
+    first_word   = 2'd0;
+    first_select = 3'd0;
+    has_words    = 1'b1;
+    last_word    = 1'b1;
 
     case (kind)
       KIND_PATCH: begin
-        first_word = (beat_index == 2'd0) ? first_word_in_beat : 2'd0;
-        last_word  = (word == 2'd3) || (patch_word == last_patch_word);
-        select     = {word, 1'b1};
+        first_word   = (beat_index == 2'd0) ? first_word_in_beat : 2'd0;
+        first_select = {first_word, 1'b1};
+        last_word    = (word == 2'd3) || (patch_word == last_patch_word);
       end
       KIND_BAND: begin
         last_word = 1'b1;
       end
       default: begin
-        first_word = beat_index[0] ? 2'((4'd8 - {1'b0, offset}) >> 1) : 2'd0;
-        has_words  = beat_index[0] || (offset != 3'd7);
-        last_word  = (word == 2'd3) || (next_word_step[3] != beat_index[0]);
-        select     = word_step[2:0];
+        first_word   = beat_index[0] ? 2'((4'd8 - {1'b0, offset}) >> 1) : 2'd0;
+        first_select = offset + {first_word, 1'b0} + 3'd1;
+        has_words    = beat_index[0] || (offset != 3'd7);
+        last_word    = (word == 2'd3) || (next_word_step[3] != beat_index[0]);
       end
     endcase
   end
@@ -279,13 +294,15 @@ module mctf_copy #(
 
   always_ff @(posedge clk) begin
     if ((state == WAIT) && copy_read_return) begin
-      word <= first_word;
+      word   <= first_word;
+      select <= first_select;
 
       if (beat_index == 2'd0) begin
         patch_word <= offset;
       end
     end else if (writing && write_granted) begin
       word       <= word + 2'd1;
+      select     <= select + 3'd2;
       patch_word <= patch_word + 3'd1;
     end
   end

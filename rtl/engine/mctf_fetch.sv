@@ -298,7 +298,10 @@ module mctf_fetch #(
   logic [1:0]  beats;
   logic [18:0] descriptor;
 
-  assign slot_open = (!fetch_valid || fetch_ready) && !descriptor_full;
+  // A request is loaded only into an empty request register, so the late
+  // fetch_ready reaches fetch_valid alone. One request in two cycles is far
+  // above the rate that a block needs.
+  assign slot_open = !fetch_valid && !descriptor_full;
   assign job_load  = slot_open && (state == RUN) && (ring_free >= {5'd0, job_request_beats});
   assign ref_load  = slot_open && (state != RUN) && ref_active && (ring_free >= {5'd0, ref_offset != 3'd0, 1'b1});
   assign cur_load  = slot_open && (state != RUN) && !ref_active && cur_active && (ring_free != 7'd0);

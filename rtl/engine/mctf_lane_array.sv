@@ -226,10 +226,13 @@ module mctf_lane_array #(
   logic [19:0] accumulator [5];
   logic        costs_ready;
   logic [2:0]  costs_pass;
+  logic        costs_row_valid;
   logic [7:0]  pass_length_y;
   logic        accumulator_clock;
 
-  assign pass_length_y = refine_length_y[8*tag_pass[0][2:0] +: 8];
+  // The vector length is summed when the first row enters the lanes and
+  // weighted with lambda a cycle later.
+  assign pass_length_y = refine_length_y[8*lanes_pass[2:0] +: 8];
 
   mctf_clock_gate u_accumulator_gate (
     .clk         (clk),
@@ -239,12 +242,17 @@ module mctf_lane_array #(
   );
 
   for (genvar d = 0; d < 5; d++) begin : g_accumulator
+    logic [8:0]  length;
     logic [11:0] penalty;
     logic [19:0] sum;
 
     always_ff @(posedge clk) begin
+      if (lanes_enable && lanes_first) begin
+        length <= {1'b0, refine_length_x[8*d +: 8]} + {1'b0, pass_length_y};
+      end
+
       if (tag_valid[0] && tag_first[0]) begin
-        penalty <= lambda * 12'({1'b0, refine_length_x[8*d +: 8]} + {1'b0, pass_length_y});
+        penalty <= lambda * 12'(length);
       end
     end
 
@@ -267,12 +275,13 @@ module mctf_lane_array #(
 
   always_ff @(posedge clk) begin
     if (sums_refine && tag_last[1]) begin
-      costs_pass <= tag_pass[1][2:0];
+      costs_pass      <= tag_pass[1][2:0];
+      costs_row_valid <= refine_row_valid[tag_pass[1][2:0]];
     end
   end
 
   for (genvar d = 0; d < 5; d++) begin : g_refine_cost
-    assign refine_costs[20*d +: 20] = (refine_column_valid[d] && refine_row_valid[costs_pass]) ? accumulator[d] : MAX_COST;
+    assign refine_costs[20*d +: 20] = (refine_column_valid[d] && costs_row_valid) ? accumulator[d] : MAX_COST;
   end
 
   assign refine_costs_valid = costs_ready;

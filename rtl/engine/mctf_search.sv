@@ -104,7 +104,6 @@ module mctf_search #(
     PATCH_JOB,
     NEIGHBOURS,
     REFINE_PREPARE,
-    REFINE_SETUP,
     REFINE_READS,
     REFINE_RESULT,
     SEARCHED,
@@ -316,7 +315,7 @@ module mctf_search #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == REFINE_SETUP) begin
+    if (state == REFINE_PREPARE) begin
       pass         <= 3'd0;
       template_row <= 3'd0;
       read         <= 4'd0;
@@ -355,20 +354,22 @@ module mctf_search #(
   logic [4:0]  band_tag_pass      [2];
   logic [1:0]  band_tag_pass_valid;
 
-  logic [1:0]  patch_tag_valid;
-  logic [2:0]  patch_tag_kind     [2];
-  logic [1:0]  patch_tag_word     [2];
-  logic [2:0]  patch_tag_pass     [2];
-  logic [1:0]  patch_tag_first;
-  logic [1:0]  patch_tag_last;
+  // Patch words are registered once more in the window, so their tags have
+  // a third stage.
+  logic [2:0]  patch_tag_valid;
+  logic [2:0]  patch_tag_kind     [3];
+  logic [1:0]  patch_tag_word     [3];
+  logic [2:0]  patch_tag_pass     [3];
+  logic [2:0]  patch_tag_first;
+  logic [2:0]  patch_tag_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       band_tag_valid  <= 2'b00;
-      patch_tag_valid <= 2'b00;
+      patch_tag_valid <= 3'b000;
     end else begin
       band_tag_valid  <= {band_tag_valid[0], band_step};
-      patch_tag_valid <= {patch_tag_valid[0], patch_request && patch_grant};
+      patch_tag_valid <= {patch_tag_valid[1:0], patch_request && patch_grant};
     end
   end
 
@@ -394,6 +395,11 @@ module mctf_search #(
     patch_tag_pass[1]  <= patch_tag_pass[0];
     patch_tag_first[1] <= patch_tag_first[0];
     patch_tag_last[1]  <= patch_tag_last[0];
+    patch_tag_kind[2]  <= patch_tag_kind[1];
+    patch_tag_word[2]  <= patch_tag_word[1];
+    patch_tag_pass[2]  <= patch_tag_pass[1];
+    patch_tag_first[2] <= patch_tag_first[1];
+    patch_tag_last[2]  <= patch_tag_last[1];
   end
 
   // --------------------------------------------------------------------------
@@ -425,14 +431,15 @@ module mctf_search #(
     .odd_read_data     (band_odd_read_data),
     .low_half_odd      (!window_start[3]),
     .shift_pairs       (window_start[2:1]),
-    .patch_valid       (patch_tag_valid[1]),
-    .patch_kind        (patch_tag_kind[1]),
-    .patch_word        (patch_tag_word[1]),
+    .patch_return      (patch_tag_valid[1]),
+    .patch_valid       (patch_tag_valid[2]),
+    .patch_kind        (patch_tag_kind[2]),
+    .patch_word        (patch_tag_word[2]),
     .patch_read_data   (patch_read_data),
     .level0_shift      (!winner_x[0]),
-    .pass_in           (band_tag_valid[1] ? band_tag_pass[1] : {2'd0, patch_tag_pass[1]}),
-    .pass_first_in     (patch_tag_first[1]),
-    .pass_last_in      (patch_tag_last[1]),
+    .pass_in           (band_tag_valid[1] ? band_tag_pass[1] : {2'd0, patch_tag_pass[2]}),
+    .pass_first_in     (patch_tag_first[2]),
+    .pass_last_in      (patch_tag_last[2]),
     .pass_row_valid_in (band_tag_pass_valid[1]),
     .window_previous   (window_previous),
     .window_row        (window_row),
@@ -521,10 +528,17 @@ module mctf_search #(
   assign result_cost  = coarse_phase ? coarse_cost  : refine_cost;
   assign result_index = coarse_phase ? coarse_index : {3'd0, refine_index};
   assign result_pass  = coarse_phase ? coarse_pass  : {2'd0, refine_pass};
-  assign take_result  = result_valid && ((results_seen == 5'd0) || (result_cost < best_cost));
+  // Both sources are compared with the best at once, so the phase select
+  // comes after the comparators.
+  logic coarse_lower;
+  logic refine_lower;
+
+  assign coarse_lower = (coarse_cost < best_cost);
+  assign refine_lower = (refine_cost < best_cost);
+  assign take_result  = result_valid && ((results_seen == 5'd0) || (coarse_phase ? coarse_lower : refine_lower));
 
   always_ff @(posedge clk) begin
-    if ((state == BLOCK_SETUP) || (state == REFINE_SETUP)) begin
+    if ((state == BLOCK_SETUP) || (state == REFINE_PREPARE)) begin
       results_seen <= 5'd0;
     end else if (result_valid) begin
       results_seen <= results_seen + 5'd1;
@@ -604,8 +618,10 @@ module mctf_search #(
     end
   end
 
+  // The centre is fixed while the reads of a level run, and the first
+  // lengths are used several cycles after the first read.
   always_ff @(posedge clk) begin
-    if (state == REFINE_SETUP) begin
+    if (state == REFINE_READS) begin
       for (int d = 0; d < 5; d++) begin
         logic signed [7:0] vector_x;
         logic signed [7:0] vector_y;
@@ -643,7 +659,7 @@ module mctf_search #(
     .row                 (row),
     .load_neighbours     (load_neighbours),
     .neighbours_ready    (neighbours_ready),
-    .centre_valid        ((state == REFINE_SETUP) && level_zero),
+    .centre_valid        ((state == REFINE_READS) && level_zero),
     .centre_x            (centre_x),
     .centre_y            (centre_y),
     .costs_valid         (refine_costs_valid),
@@ -735,9 +751,6 @@ module mctf_search #(
           end
         end
         REFINE_PREPARE: begin
-          state <= REFINE_SETUP;
-        end
-        REFINE_SETUP: begin
           state <= REFINE_READS;
         end
         REFINE_READS: begin

@@ -19,7 +19,8 @@ module mctf_search_window #(
   input  logic                   low_half_odd,
   input  logic [1:0]             shift_pairs,
 
-  // Patch returns
+  // Patch returns, registered here first
+  input  logic                   patch_return,
   input  logic                   patch_valid,
   input  logic [2:0]             patch_kind,
   input  logic [1:0]             patch_word,
@@ -127,12 +128,27 @@ module mctf_search_window #(
   logic [12:0] upper_pair   [2];
   logic [13:0] level1_sum   [2];
 
-  for (genvar n = 0; n < 4; n++) begin : g_patch_sample
-    assign patch_sample[n] = patch_read_data[16*n +: 12];
+  // A returned patch word is registered with its two pair sums, so the
+  // level-1 sums below start from a register and not from the patch SRAMs'
+  // output select.
+  logic return_clock;
+
+  mctf_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (patch_return),
+    .test_enable (test_mode),
+    .gated_clock (return_clock)
+  );
+
+  always_ff @(posedge return_clock) begin
+    for (int n = 0; n < 4; n++) begin
+      patch_sample[n] <= patch_read_data[16*n +: 12];
+    end
+
+    upper_pair[0] <= {1'b0, patch_read_data[11:0]} + {1'b0, patch_read_data[27:16]};
+    upper_pair[1] <= {1'b0, patch_read_data[43:32]} + {1'b0, patch_read_data[59:48]};
   end
 
-  assign upper_pair[0] = {1'b0, patch_sample[0]} + {1'b0, patch_sample[1]};
-  assign upper_pair[1] = {1'b0, patch_sample[2]} + {1'b0, patch_sample[3]};
   assign level1_sum[0] = {1'b0, staged[{1'b0, patch_word, 1'b0}]} + {1'b0, upper_pair[0]} + 14'd2;
   assign level1_sum[1] = {1'b0, staged[{1'b0, patch_word, 1'b1}]} + {1'b0, upper_pair[1]} + 14'd2;
 
@@ -265,7 +281,7 @@ module mctf_search_window #(
 
   logic [47:0] template_word;
 
-  assign template_word = {patch_read_data[59:48], patch_read_data[43:32], patch_read_data[27:16], patch_read_data[11:0]};
+  assign template_word = {patch_sample[3], patch_sample[2], patch_sample[1], patch_sample[0]};
 
   logic template_a_clock;
   logic template_b_clock;

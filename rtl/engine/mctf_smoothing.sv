@@ -66,8 +66,6 @@ module mctf_smoothing (
   logic [1:0]        reads_needed;
   logic              loading;
 
-  assign reads_needed = (row == 9'd0) ? 2'd0 : ((column == blocks_per_row - 6'd1) ? 2'd1 : 2'd2);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       loading <= 1'b0;
@@ -84,6 +82,7 @@ module mctf_smoothing (
     if (load_neighbours) begin
       reads_issued   <= 2'd0;
       reads_returned <= 2'd0;
+      reads_needed   <= (row == 9'd0) ? 2'd0 : ((column == blocks_per_row - 6'd1) ? 2'd1 : 2'd2);
       exists         <= {(row != 9'd0) && (column != blocks_per_row - 6'd1), row != 9'd0, column != 6'd0};
       neighbour_x[0]    <= left_x;
       neighbour_y[0]    <= left_y;
