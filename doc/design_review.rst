@@ -45,7 +45,7 @@ column names the bench run or flow run that covers it.
      - high
      - The weight rides in the reference container, and ``u_cur_block`` and ``u_ref_block``
        each hold two blocks.
-     - engine/workload (no current-block word overwritten before its blend)
+     - engine/workload (every output against the model at 512 cycles of latency)
    * - DR-5
      - Blocks at the frame edge fetched outside the planes, and a vector could point out of the
        frame and blend another buffer.
@@ -87,7 +87,7 @@ column names the bench run or flow run that covers it.
      - high
      - Two mirrored columns of 168 and 169.2 um in an engine of about 85 x 176 um, and a die of
        about 380 x 456 um.
-     - Engine floorplan run (overlap, orientation, 53% utilization)
+     - Run engine16 with the floorplan check (overlap, orientation, 53.5% utilization)
    * - DR-11
      - A 70 um spine left 7.5 and 12.5 um beside the keep-out, and the signals through them
        needed more than the 729 tracks there.
@@ -99,6 +99,12 @@ column names the bench run or flow run that covers it.
 
 The 12-cycle refinement loop, the split of the IR limit between the levels and the pin counts on
 every edge were recomputed as well, and no fault was found.
+
+The sizes and the latency in the fixes of DR-1, DR-10 and DR-11 are those of the plan. The engine
+as built is 108.00 x 176.04 um and the trial die 471.16 x 564.96 um, because the engine's cells
+are larger than planned, and the channels beside the keep-out are wider than 12 um
+(specification, section 7). The measured latency limit is given in section 4.3 of the
+specification.
 
 2 Second review
 ===============
@@ -142,3 +148,14 @@ specification.
      - The NO_REF bit makes a frame skip the search and the reference reads and write the
        current pixels with initial weights and both green planes.
      - top/noref
+
+3 State of the covering runs
+============================
+
+The bench items named above are runs of the two self-checking benches on the RTL. At commit
+247fa7e run bench-engine passed 13 of 13 items and run bench-top 17 of 17, and their throughput
+figures are given in the specification, section 4.3. Run engine16 passed the floorplan check on
+macro placement, orientation, utilization and layers, and failed it on supply connections of
+cells added in placement, which are now connected after placement. The netlist simulation of
+top/rst_jtag with TCK stopped, the four-state check, the crossings check and the global route of
+``mctf_top`` on engine abstracts have not been run yet.

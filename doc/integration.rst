@@ -8,11 +8,12 @@ Barchan-MCTF integration notes
 Barchan-MCTF is the motion-compensated temporal filter of the ISP. It is delivered as one hard
 macro, ``mctf_top``, which holds eight copies of the hardened partition ``mctf_engine``. It reads
 and writes its frames in DRAM through two AXI4 masters on the camera NoC, is configured over APB,
-and is tested through scan and a JTAG TAP. The first outline is about 380 x 456 um in ASAP7, and
-the block closes timing at 1.1 GHz.
+and is tested through scan and a JTAG TAP. It is built in ASAP7 for 1.1 GHz, and its trial
+outline is 471.16 x 564.96 um.
 
 The design is not signed off. RTL freeze has not been declared, and the outline is fixed only at
-RTL freeze, so the figures below are the planned ones.
+RTL freeze, so the outline, keep-out position and bump count below are those of the trial
+outline. No level has been routed, and timing has been measured only on the placed engine.
 
 2 Ports by edge
 ===============
@@ -79,10 +80,11 @@ gives their periods.
      - ``jtag_trst_n``
 
 Each reset is active low and may be asserted and released at any time and in any order, because
-the block synchronizes the release in its own domain. A domain leaves reset two clock edges after
-its reset pin rises, so its clock must run for the release to act. ``jtag_trst_n`` acts without
-``jtag_tck``, so it may be held low through power-up with the test clock stopped. The effect of
-each reset alone is given in the specification.
+the block synchronizes the release in its own domain. The ``pclk`` logic and the TAP act from the
+third rising edge of their clock after the pin rises, and the ``clk`` logic from the fourth (the
+engines from the fifth), so the clock must run for the release to act. ``jtag_trst_n`` acts
+without ``jtag_tck``, so it may be held low through power-up with the test clock stopped. The
+effect of each reset alone is given in the specification.
 
 ``rst_n`` is also ARESETn of both AXI interfaces (section 4). ``presetn`` should be the reset of
 the APB bridge that drives the block.
@@ -101,10 +103,12 @@ obligations.
 - ``rst_n`` is ARESETn of both interfaces, so the interconnect port must be reset with it. No
   transaction survives a reset on either side.
 - The interconnect must accept 128 outstanding reads from this master, 16 on each of the eight
-  IDs.
-- The block holds its rate of 2,048 cycles a block up to a read latency of about 620 ``clk``
-  cycles (560 ns), from AR handshake to last R beat. The throughput run uses 512 cycles.
-- At 512 cycles of write-response latency about 52 write bursts are in flight.
+  IDs, and 64 outstanding writes.
+- The block holds its rate of 2,048 cycles a block up to a DRAM read latency of about 565
+  ``clk`` cycles (514 ns), from AR handshake to last R beat. This is an estimate scaled from the
+  top bench at 512 cycles (specification, section 4.3).
+- The 64 outstanding writes cover a write-response latency of about 630 cycles at 2,048 cycles a
+  block. At 512 cycles about 52 write bursts are in flight.
 - No burst crosses a 4 KB boundary. The read master splits a request that would, and no write
   burst can. Plane base addresses are 4 KB aligned.
 - Read data of different IDs may interleave, but the beats of one ID must return in order.
@@ -117,8 +121,9 @@ not stop a frame.
 ===================
 
 A keep-out of 50 x 50 um is reserved for the ISP's thermal sensor and process monitor. It is
-centred a third of the way in from the west edge and halfway up, which on the first outline is
-(126.7, 228) um from the south-west corner, spanning x = 101.7 to 151.7 um and y = 203 to 253 um.
+centred a third of the way in from the west edge and halfway up, which on the trial outline is
+(157.05, 282.48) um from the south-west corner, spanning x = 132.05 to 182.05 um and
+y = 257.48 to 307.48 um.
 It holds no cells and no routing below M8. The bump site over its centre feeds the monitor and is
 not connected to the block's supply. The chip's monitor wiring may use M8 and M9 there, where the
 block's grid also runs.
@@ -129,19 +134,21 @@ block's grid also runs.
 The block has one supply, VDD, with ground VSS. It is signed off for timing at SS 0.63 V 100 C and
 FF 0.77 V 0 C, and for power and IR drop at TT 0.70 V. Supply enters from VDD and VSS bumps on a
 50 um grid over the whole outline, alternating and aligned so that one site lies over the
-keep-out's centre. On the first outline that is 72 sites, of which 71 feed the core.
+keep-out's centre, and sites closer than 8 um to the edge are left out. On the trial outline
+that is 99 sites, of which 98 feed the core.
 
 The grid has rails on M1 and M2 and straps on M5 to M9, and it meets the bumps on M9. Its static
 IR limit is 3% per rail at 1.25 times peak power, which is 2.4% at the workload's power. Of that,
 0.6% is inside each engine and 1.8% is in the top, measured from the bumps, so the package's drop
-is outside it. The sustained workload run gives peak activity and the power, which has not been
+is outside it. The sustained workload run gives peak activity. Power and IR drop have not been
 measured yet. For IR analysis each SRAM counts as 2 mW and each ``fakeram_256x128`` as 3 mW,
 16 mW an engine and 128 mW in all.
 
 7 Hand-off views
 ================
 
-The Makefile builds the following views for both levels from a clean checkout.
+The Makefile builds the following views for both levels from a clean checkout. None has been
+built yet, because neither level has been routed.
 
 .. list-table::
    :header-rows: 1
@@ -175,9 +182,10 @@ The power grid scripts and the IR maps at 1.25 times peak power are handed over 
 
 The design is not signed off. The following items are open.
 
-- RTL freeze has not been declared, and the outline is not fixed.
-- No level has passed sign-off, and the views above come from the best routed database until one
-  does.
-- Scan chain lengths, cell counts, utilization, ``block_cycles``, power and IR drop have not been
-  measured. They come from the synthesis scan report, the floorplan and placement runs, the
-  sustained workload run and the IR analysis at each level.
+- RTL freeze has not been declared, and the outline is a trial outline.
+- No level has been routed or has passed sign-off, and the views above will come from the best
+  routed database until one does.
+- The engine is about 1.9 times its planned cell count, so it is 108 um wide instead of the
+  planned 85 um (specification, section 7.1).
+- The top's scan chain lengths are estimates from trial netlists.
+- Power, IR drop, routed timing, DRC and LVS have not been measured.

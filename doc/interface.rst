@@ -280,7 +280,8 @@ them to be left out at these values. The design has no other AXI signals.
 -------------------
 
 The following table gives the ports of the engine. Every port is in ``clk``, and every port is on
-the engine's interface edge. The parameter ``LANES`` is an even number from 16 to 48.
+the engine's interface edge. The parameter ``LANES`` is an even number from 16 to 48, and 16 is
+the setting of the delivered engine.
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +446,9 @@ samples' byte position). W beats follow the order of AW and are not interleaved.
 crosses 4 KB (an OUT row is 32 bytes from a 32-byte boundary, and an OUT_L0 or OUT_L2 row lies in
 one 16-byte beat). ``axi_bready`` is 1 whenever the ``clk`` domain is out of reset.
 
+The master keeps at most 64 write bursts outstanding in all, counted from the AW transfer to the B
+response. A further AW waits until a response arrives.
+
 The reads and writes of one frame are not ordered against each other, so the output planes must
 not overlap the input planes.
 
@@ -460,8 +464,8 @@ up to six ``pclk`` cycles after that frame's FRAME_DONE.
 
 ``rst_n`` is ARESETn of both AXI interfaces. The interconnect port must be reset with it, so no
 transaction survives a reset on either side. A response that arrives for a transaction made before
-the reset is outside this specification. The interconnect must accept 128 outstanding reads from
-this master.
+the reset is outside this specification. The interconnect must accept 128 outstanding reads and 64
+outstanding writes from this master.
 
 4 APB registers
 ===============
@@ -645,9 +649,12 @@ Data registers shift least significant bit first. ``jtag_tdo`` changes on the fa
 ``jtag_tck`` and is valid in Shift-IR and Shift-DR. It is never unknown after ``jtag_trst_n``.
 
 BIST done is 1 when all eight engines have finished the run, and fail is 1 when any engine found a
-mismatch. Both are 0 before the first run, and a new run clears them. A run request waits until
-the dispatcher is idle and no AXI transaction is outstanding. A run takes about 2,560 ``clk``
-cycles, and frame start waits while it runs.
+mismatch. Both are 0 before the first run, and a new run clears them. Update-DR of MBIST_START
+with 1 raises a request level that the TAP holds until the ``clk`` side echoes it, and each rising
+edge of that level is one request. A request made while the previous one is still in this
+handshake is kept and raised after it. A run request waits until the dispatcher is idle and no
+AXI transaction is outstanding. A run takes about 2,560 ``clk`` cycles, and frame start waits
+while it runs.
 
 6 Engine protocols
 ==================
@@ -728,9 +735,12 @@ During ``rst_n`` the engine drives ``fetch_valid``, ``wr_valid``, ``row_ready``,
 ---------
 
 A reset affects only its own domain, and no port accepts a transfer while the logic behind it is
-in reset. AXI VALID and READY outputs are 0 during ``rst_n``, ``apb_pready`` is 0 during
-``presetn``, and the TAP ignores ``jtag_tms`` and ``jtag_tdi`` during ``jtag_trst_n``. Each domain
-leaves reset on the second rising edge of its clock after the reset pin rises.
+in reset. ``apb_pready`` is 0 from the moment ``presetn`` falls, and the TAP ignores ``jtag_tms``
+and ``jtag_tdi`` during ``jtag_trst_n``. The AXI VALID and READY outputs are 0 from the second
+rising edge of ``clk`` after ``rst_n`` falls until the ``clk`` domain leaves reset, and the
+interconnect, reset by the same pin, takes no transfer before then. The ``pclk`` logic and the TAP
+act on their inputs from the third rising edge of their clock after the reset pin rises, the
+top's ``clk`` logic from the fourth and the engines from the fifth.
 
 7.2 Outcomes
 ------------
@@ -756,10 +766,11 @@ resource. Where it says that the order is free, the bench accepts either outcome
      - The frame runs and BUSY stays 1. FRAME_DONE is recorded when the frame ends, unless that
        falls during ``presetn`` or in the cycle after. A ``rst_n`` later in that frame records
        FRAME_ABORT.
-   * - ``rst_n`` during the snapshot
+   * - ``rst_n`` during the snapshot, or before its acknowledge has set BUSY
      - The snapshot is abandoned. SNAPSHOT falls when the ``clk`` reset is seen, held writes
-       complete and START stays 1. The frame is taken with a new snapshot after
-       STATUS.CLK_RESET falls.
+       complete and START stays 1, and no FRAME_ABORT is recorded. Reads that the engines made
+       after the acknowledge are abandoned with the interconnect's reset. The frame is taken
+       with a new snapshot after STATUS.CLK_RESET falls.
    * - BIST requested in mid-frame
      - The run waits until the frame has retired every block and received every write response,
        and then runs. A START written meanwhile waits for the run to end.
@@ -769,11 +780,12 @@ resource. Where it says that the order is free, the bench accepts either outcome
        frame, with START reading 1, and the request is withdrawn so that held writes complete
        within a few ``pclk`` cycles. A snapshot taken first makes the run wait for that frame.
    * - BIST requested during a run
-     - The order is free. The request is ignored or gives a second run after the first, and
-       MBIST_STATUS is valid after the last run either way.
+     - The request gives a second run after the first, and MBIST_STATUS is valid after the
+       second run. A START written meanwhile waits for both.
    * - ``jtag_trst_n`` with a BIST request pending
-     - A request that has reached ``clk`` (three ``clk`` cycles after Update-DR) is carried out.
-       The reset never starts a run.
+     - A request level that has reached ``clk`` (three ``clk`` cycles after Update-DR) is carried
+       out. The reset lowers the level, which never starts a run, and a request still waiting in
+       the TAP is dropped.
    * - START written while a frame is in progress
      - START stays 1, and the frame is taken after the current frame's FRAME_DONE, with the
        registers as they are at its snapshot.

@@ -18,7 +18,9 @@ block-row dispatcher, the noise-model table, an APB register file on its own clo
 access port. The ports and registers are specified in the interface specification, and the
 chip-level obligations in the integration notes.
 
-RTL freeze has not been declared, and the final outline is not yet fixed.
+The design is not signed off. RTL freeze has not been declared, and the outline is a trial
+outline until then (section 7.2). Each measured figure below names the run that gave it, and a
+figure that has not been measured yet is marked so.
 
 1.1 Rates
 ---------
@@ -34,13 +36,21 @@ way, eight engines that each take 256 pixels in 2,048 cycles give one pixel a cl
 block period is 1.862 us and a frame takes 30.2 ms of the 33.3 ms available.
 
 The throughput figure is ``block_cycles``, the mean number of cycles between block retirements
-of one engine in the sustained workload, and its goal is 2,048 or fewer.
+of one engine in the sustained workload, and its goal is 2,048 or fewer. Section 4.3 gives the
+measured values.
 
 1.2 Levels and sizes
 --------------------
 
-The following table gives the planned size of each level. Cell counts are placed standard cells
-without fill, taps or decap, and are estimates until trial synthesis reports them.
+The engine parameter ``LANES`` sets the horizontal search range, not the pixel rate. Its legal
+values are the even numbers from 16 to 48. The first synthesis at 32 lanes gave 53,424 cells and
+7,184.3 um2 of standard cells (run engine/base), and 16 lanes gave 42,123 cells and 5,496.0 um2
+(run synth16). Sixteen lanes come nearest the plan, so
+``LANES`` = 16 is the engine's setting, and every figure below is for 16 lanes unless it says
+otherwise.
+
+The following table gives the planned and the measured size of each level. Cell counts are
+standard cells without fill, taps or decap.
 
 .. list-table::
    :header-rows: 1
@@ -48,23 +58,34 @@ without fill, taps or decap, and are estimates until trial synthesis reports the
    * - Level
      - Copies
      - Planned cells
+     - Measured cells
+     - Ceiling
      - SRAMs
-   * - ``mctf_engine`` (``LANES`` = 32)
+   * - ``mctf_engine`` (``LANES`` = 16)
      - 8
      - 24,000
+     - 44,979 after synthesis (commit 247fa7e), 45,037 placed before the pipelining (run
+       engine16)
+     - 48,000
      - 7
    * - ``mctf_top`` own logic
      - 1
      - 15,000
+     - about 15,555 mapped by Yosys, 21,144 in an earlier flow trial (top trial synthesis)
+     - 30,000
      - 0
    * - Whole filter
      -
      - 207,000
+     - about 375,000 (sum of the synthesis counts, not a run)
+     -
      - 56
 
-The whole filter is 8 x 24,000 + 15,000 = 207,000 cells, of which 24,000 + 15,000 = 39,000 are
-unique, and 8 x 7 = 56 SRAMs. The engine parameter ``LANES`` sets the horizontal search range,
-not the pixel rate. Its legal values are the even numbers from 16 to 48, and 32 is planned.
+The whole filter was planned as 8 x 24,000 + 15,000 = 207,000 cells, of which 39,000 are unique.
+The engine is 1.9 times its planned count and about 1.4 times its planned cell area (6,226 against
+4,400 um2 placed, section 7.1). The mapped cells are small (0.13 um2 on average), so the area is
+the better guide to the floorplan. Both levels are under their ceilings, which are twice the plan.
+The design has not been padded or cut to meet the planned count.
 
 2 Filter algorithm
 ==================
@@ -126,6 +147,29 @@ The search runs three times, each centred on the last winner::
 Vectors are in the units of their level, so a level-0 vector is in whole quads. All 25
 refinement-2 costs c2(v) are kept for the smoothing step.
 
+The following table gives the search range at ``LANES`` = 16. A level-0 vector is
+4 x v2 + [-6, 6] in each component, because each refinement doubles the vector and adds at most
+2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - Horizontal
+     - Vertical
+   * - Coarse, level-2 samples
+     - -8 to +7
+     - -8 to +8
+   * - Coarse, pixels
+     - -64 to +56
+     - -64 to +64
+   * - Final, level-0 quads
+     - -38 to +34
+     - -38 to +38
+   * - Final, pixels
+     - -76 to +68
+     - -76 to +76
+
 2.5 Smoothing
 -------------
 
@@ -182,7 +226,7 @@ without the weight, in 16-bit containers with bits [15:12] at 0.
 ----------
 
 The engine filters its stripe in raster order of blocks. Every block passes the stages below.
-Each stage after the coarse search waits for a DRAM fetch, so several blocks are in flight.
+Each stage after the coarse search waits for a DRAM fetch, so up to three blocks are in flight.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +235,17 @@ Each stage after the coarse search waits for a DRAM fetch, so several blocks are
      - Work
    * - Fetch
      - Current raw block, two level-2 band rows a block row, one level-0 patch after the coarse
-       search, and the reference raw block with its weights after refinement
+       search, and the reference raw block with its weights after smoothing
    * - Pyramid
-     - Levels 0, 1 and 2 of the current block from its greens
+     - Levels 0, 1 and 2 of the current block from its greens, written as templates to the patch
+       SRAM of the block
    * - Coarse search
-     - Full search at level 2, ``LANES`` horizontal candidates a pass, one vertical offset a pass
+     - Full search at level 2, ``LANES`` horizontal candidates a pass, one vertical offset a pass,
+       17 passes
    * - Refinement 1 and 2
      - 25 candidates at level 1, then 25 at level 0, each centred on the last winner
    * - Smoothing
-     - The winner against the left, up and up-right neighbours
+     - The winner against the left, up and up-right neighbours, then the vector store
    * - Blend
      - One pixel a cycle, with the gain from the noise table and the stored weight
    * - Write-back
@@ -207,182 +253,241 @@ Each stage after the coarse search waits for a DRAM fetch, so several blocks are
 
 The engine takes the stripe's frame edges from the row index, NB, NR and its stripe index, and
 clamps every fetch to its plane. Rows and columns outside the frame are not fetched, and the
-search never selects a candidate that uses them.
+search never selects a candidate that uses them. Refinement 1 builds its level-1 window from two
+level-0 patch rows at each read, so no level-1 copy of the patch is stored.
 
 3.2 SRAMs
 ---------
 
 All seven SRAMs are single-port ASAP7 platform macros, each behind a wrapper whose read data is
 registered before any logic. A read requested in cycle t returns its data in cycle t + 2. The
-following table gives their contents and word maps as planned. The engine's final map replaces
-it when the engine is complete.
+following table gives the word maps of the RTL. Slot s of a two-slot SRAM belongs to the blocks of
+parity s.
 
 .. list-table::
    :header-rows: 1
 
    * - Instance
      - Macro
-     - Word map
+     - Words
+     - Contents
    * - ``u_band_even``, ``u_band_odd``
      - ``fakeram_256x128``
-     - A word pair is one 32-byte REF_L2 beat (16 samples), samples 0 to 7 in the even macro and
-       8 to 15 in the odd one. 18 row slots hold level-2 rows 2r - 8 to 2r + 9 of block row r,
-       in slot (row mod 18). The remaining word pairs form the landing ring for every other beat.
+     - 0 to 18S - 1
+     - Level-2 band. Word pair a (the same address in both macros) holds one 32-byte REF_L2 beat,
+       samples 0 to 7 in the even macro and 8 to 15 in the odd one. Level-2 row y is in slot
+       (y mod 18) at word pairs S x (y mod 18) to S x (y mod 18) + S - 1, and word pair k of a
+       slot holds beat floor((2 x NB x e - LANES/2) / 16) + k of its row.
+   * -
+     -
+     - 18S to 255
+     - Landing ring for every read beat, band beats included
    * - ``u_patch_a``, ``u_patch_b``
      - ``fakeram_256x64``
-     - 20 rows of 6 words (24 level-0 samples), word (6 x row + k), 120 words. One is filled
-       while the other is searched.
+     - 0 to 119
+     - Level-0 patch, row i and word j at 6i + j (20 rows of 6 words of 4 samples)
+   * -
+     -
+     - 128 to 148
+     - Templates of the block. Level-0 row y at 128 + 2y (samples 0 to 3) and 129 + 2y (4 to
+       7), level-1 row y at 144 + y, the level-2 template at 148.
    * - ``u_vectors``
      - ``fakeram_256x64``
-     - Two block rows of NB words (vx 8 bits signed, vy 8 bits signed, cost 20 bits) below
-       address 128, and the noise table at 128 to 143 (four 16-bit entries a word)
+     - 0 to 123
+     - Final vector of block (c, r) at 64 x (r mod 2) + c, with [7:0] vx, [15:8] vy and [35:16]
+       cost
+   * -
+     -
+     - 144 to 159
+     - Output level-0 row y of the block in the blend, at 144 + 2y (samples 0 to 3) and
+       145 + 2y (4 to 7)
+   * -
+     -
+     - 192 to 255
+     - Noise entry k at 192 + k, one entry a word
    * - ``u_cur_block``
      - ``fakeram7_128x64``
-     - Two slots of 64 words, word (64 x slot + 4 x row + k), four pixels a word
+     - 0 to 127
+     - Current block, row y and word k at 64 x slot + 4y + k, four pixels a word
    * - ``u_ref_block``
      - ``fakeram7_128x64``
-     - Two slots of 64 words, as ``u_cur_block``, pixels with their weights
+     - 0 to 127
+     - Reference block with its weights, mapped as ``u_cur_block``. The blend overwrites each
+       word in place with the output pixels, which the write-back then reads.
 
-A band slot covers the level-2 columns that the stripe's searches can read, aligned to DRAM
-beats. The search windows of a block at level-2 column x cover columns x - LANES/2 to
-x + LANES/2, and the stripe's blocks start at x = 0 to W/64 - 2, so the span is W/64 + LANES - 1
-samples. At W = 7680 and ``LANES`` = 32 this is 151 samples, from column -16 to 134 of the
-stripe. The stripe starts on a beat boundary for even e and 8 samples into a beat for odd e, and
-in both cases the span covers 10 beats. The band then takes 18 x 10 = 180 word pairs and leaves
-256 - 180 = 76 for the landing ring. At ``LANES`` = 48 a slot needs 11 word pairs and the ring
-keeps 58.
-
-The engine never refuses a read beat. Its fetch credit is the count of free landing words, and it
-issues no request whose beats would not fit. Sixteen requests of at most 3 beats need 48 word
-pairs, which the ring holds at every legal ``LANES``. At ``LANES`` = 32 it also holds a waiting
-current block (48 + 16 = 64 of 76), so the credit does not limit the outstanding count. At
-``LANES`` = 48 a waiting block leaves 42 word pairs, which still covers 16 requests of the usual
-one or two beats. Every beat is written to the band macros in the cycle it arrives, and the
-coarse search stalls for that cycle. Beats other than band rows are copied to their 64-bit macro
-in idle band cycles.
-
-The two new band rows of block row r + 1 replace the two oldest rows of block row r. Word pair j
-is last read by block 8j + 15 of row r and first needed by the block row's first blocks, so the
-new rows can be fetched word pair by word pair behind the coarse search. Fetched at the start of
-the block row instead, they cost one read latency a block row, about 0.5% at 512 cycles.
-
-3.3 Block schedule
-------------------
-
-Three blocks are in flight. In each block period of 2,048 cycles the engine works on blocks n,
-n + 1 and n + 2 as the following table shows. In the next period block n + 2 takes the place of
-n + 1, and n + 1 that of n.
+A band slot covers the level-2 columns that the stripe's coarse searches can read. The windows of
+a block at level-2 column x cover columns x - LANES/2 to x + LANES/2, and the stripe's blocks
+start at x = 0 to 2NB - 2, so the span is 2NB + LANES - 1 samples, at most 119 + LANES at
+NB = 60. The slot starts at the beat that holds its first column, up to 15 samples earlier. A slot
+therefore has S = ceil((134 + LANES) / 16) word pairs, and the ring keeps the rest. The following
+table gives S and the ring by lane count.
 
 .. list-table::
    :header-rows: 1
 
-   * - Block
-     - Work in the period
-     - SRAM slots held
-   * - n + 2
-     - Current-block fetch. Its beats wait in the landing ring until the blend of block n frees
-       a ``u_cur_block`` slot.
-     - landing ring, then ``u_cur_block``
-   * - n + 1
-     - Pyramid, coarse search, patch fetch, refinements 1 and 2, smoothing, vector store
-     - ``u_cur_block``, one patch SRAM, ``u_vectors``
-   * - n
-     - Reference fetch, blend, write-back
-     - ``u_cur_block``, ``u_ref_block``, ``u_vectors`` (noise table)
+   * - ``LANES``
+     - S (word pairs a slot)
+     - Band (word pairs)
+     - Landing ring (word pairs)
+   * - 16
+     - 10
+     - 180
+     - 76
+   * - 32
+     - 11
+     - 198
+     - 58
+   * - 48
+     - 12
+     - 216
+     - 40
 
-The schedule fits the SRAM contents. ``u_cur_block`` holds blocks n and n + 1, while block
-n + 2 waits in the ring (16 of its 76 word pairs). ``u_ref_block`` holds block n and can take
-block n + 1 early. The patch SRAMs alternate by block. ``u_vectors`` holds the current and the
-previous block row, which are all that smoothing reads, and it needs at most 2 x 60 + 16 = 136
-words.
+At W = 7680 and 16 lanes a band row is 9 beats for every stripe, fetched as requests of 3 beats.
 
-Each SRAM's single port must carry its reads and writes within the period. The following table
-gives the budget per block at W = 7680 and ``LANES`` = 32. The counts are upper bounds from the
-stage descriptions above, and the engine's measured counts replace them.
+The engine never refuses a read beat. Every beat is written to the next ring word pair in the
+cycle after it arrives, and the copy engine later moves it to its place (a band slot, a patch
+SRAM, ``u_cur_block`` or ``u_ref_block``). The fetch credit is the count of ring word pairs not
+yet promised to a request, and a request is issued only when all its beats fit. A copied word pair
+returns its credit. The copy takes the ring in arrival order. A current-block row waits at the
+head of the ring until the blend has read the same row of block n - 2 (section 3.3), and the
+beats behind it wait with it. A request counts against the engine's limit of 16 from its issue
+until its last beat is copied, and 16 requests of 3 beats need 48 word pairs, so the credit never
+limits the count at 16 or 32 lanes. At 48 lanes the 40 ring word pairs can.
+
+The band pair is shared in a fixed order of priority: a landing beat, then the write half of a
+copy already under way, then the coarse search, then the read half of the next copy. The coarse
+search therefore stalls in every landing cycle and from a copy's read to its last write, including
+any wait for the copy's destination.
+
+The two new band rows of block row r + 1 (level-2 rows 2r + 10 and 2r + 11) are fetched over the
+two oldest slots when the coarse search enters block row r + 1, and the search of that row's first
+block waits for them. This costs one read latency a block row, about 512 / (60 x 2,048) = 0.4% at
+512 cycles. The first block row of a frame fetches all 18 of its rows, less those outside the
+frame (10 remain at r = 0).
+
+3.3 Block schedule
+------------------
+
+Blocks pass from stage to stage by the rules below, which keep at most three blocks in flight.
+Block n uses slot (n mod 2) of ``u_cur_block`` and ``u_ref_block`` and patch SRAM (n mod 2). The
+following table gives the condition on which each stage of block n starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of block n
+     - Starts when
+     - SRAM words it fills
+   * - Current-block fetch
+     - The reference fetch of block n - 2 has been requested. Its beats land behind that block's
+       reference beats, and the copy writes each row only after the blend has read the same row
+       of block n - 2.
+     - ``u_cur_block`` slot
+   * - Pyramid
+     - The current block has landed and block n - 2 has finished smoothing
+     - Patch SRAM words 128 to 148
+   * - Coarse search
+     - The pyramid is done, the block row's band rows are present, and the lanes are at most one
+       block ahead of the refinements
+     -
+   * - Patch fetch
+     - The coarse search is done. The patch is requested ahead of reference and current-block
+       rows.
+     - Patch SRAM words 0 to 119
+   * - Refinements and smoothing
+     - The patch has landed. Otherwise the lanes run the coarse search of block n + 1 meanwhile.
+     - ``u_vectors`` word of the block
+   * - Reference fetch
+     - Smoothing is done and block n - 2 has retired
+     - ``u_ref_block`` slot
+   * - Blend and write-back
+     - The reference block has landed
+     - ``u_ref_block`` slot (in place), ``u_vectors`` words 144 to 159
+
+Each SRAM's single port must carry its reads and writes within the block period. The following
+table gives the accesses per block of the RTL at W = 7680 and 16 lanes. Every access of the band
+pair uses both macros at once, so the count is for each of them. Landing counts are the upper
+bound of section 4.2.
 
 .. list-table::
    :header-rows: 1
 
    * - SRAM
-     - Writes
-     - Reads
+     - Accesses per block
      - Total
      - Share of 2,048
    * - ``u_band_even``, ``u_band_odd`` (each)
-     - 109
-     - 210
-     - 319
-     - 15.6%
-   * - ``u_patch_a`` or ``u_patch_b`` (the one in use)
-     - 150
-     - 340
-     - 490
-     - 23.9%
+     - 108.3 landing writes, 108.3 copy reads, 0.3 copy writes of band rows, 54 coarse reads
+     - 270.9
+     - 13.2%
+   * - ``u_patch_a`` or ``u_patch_b`` (of the block)
+     - 21 template writes, 120 patch writes, 1 + 180 + 240 reads
+     - 562
+     - 27.4%
    * - ``u_vectors``
-     - 1
-     - 259
-     - 260
-     - 12.7%
+     - 256 noise reads, 16 level-0 writes, 2 neighbour reads and 1 vector write, 16 write-back
+       reads
+     - 291
+     - 14.2%
    * - ``u_cur_block``
-     - 64
-     - 128
+     - 64 copy writes, 64 pyramid reads, 64 blend reads
      - 192
      - 9.4%
    * - ``u_ref_block``
-     - 64
-     - 64
-     - 128
-     - 6.3%
+     - 64 copy writes, 64 blend reads, 64 blend writes, 64 write-back reads
+     - 256
+     - 12.5%
 
-The counts are made up as follows:
-
-- Band macros. Every beat lands, at most 16 + 32 + 60 + 20/60 = 108.3 a block, and every beat
-  other than a band row is read once to be copied (at most 108). The coarse search reads at most
-  17 offsets x 2 template rows x 3 words = 102, because a window row of 33 level-2 samples spans
-  five 8-sample words, three of them in one macro.
-- Patch macro. The copy writes 120 words. Level 1 is built by reading them once (120 reads) and
-  kept in at most 30 spare words. Refinement 1 reads at most 5 x 4 x 3 = 60 words and
-  refinement 2 at most 5 offsets x 8 rows x 4 words = 160.
-- ``u_vectors``. The blend reads one noise entry a pixel (256), and smoothing reads three
-  neighbours and writes one vector. The 16 noise words are written once a frame.
-- ``u_cur_block`` and ``u_ref_block``. Each block is written once (64 words). The current block
-  is read for the pyramid and for the blend, and the reference block for the blend.
-
-The busiest port is loaded to 24%, so the single ports leave room for the stalls of landing beats
-and for arbitration between stages.
+The coarse search reads 18 band rows of ceil((LANES + 1) / 16) + 1 word pairs each, 54 at 16
+lanes and 72 at 32. The patch reads are the level-2 template (1), refinement 1 (5 candidate rows x
+4 template rows x 9 words) and refinement 2 (5 x 8 x 6 words). The left neighbour of smoothing is
+kept in a register, so only the upper two are read. The noise table is written once a frame (64
+writes). The busiest port is loaded to 27%, which leaves room for the stalls of landing beats and
+for the arbitration between stages. The patch SRAM of a block uses 141 of its 256 words,
+``u_vectors`` 200.
 
 3.4 Refinement loop
 -------------------
 
-Each refinement centres on the last winner, so the loop from a window read through the cost and
-the running minimum to the next window address in the SRAM address register is at most 12
-cycles. The following table gives the stage budget of that loop. The engine's final stage list
-replaces it.
+Each refinement centres on the last winner, so the loop from the last window read of one level to
+the first read of the next must be at most 12 cycles. The following table gives the stages of the
+loop in the RTL, which takes 11 cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles
+   * - Cycle
      - Stage
-   * - 1 to 2
-     - Patch SRAM read, from the address register to the wrapper's output register
+   * - 0
+     - Last patch read of the level granted, address into the macro
+   * - 1
+     - Macro read, wrapper output register
+   * - 2
+     - Patch-return register
    * - 3
-     - Alignment shifter
-   * - 4 to 5
-     - SAD lanes (masked absolute differences, then their sum)
-   * - 6 to 7
-     - Adder tree across lanes and accumulation over template rows
+     - Window staging, row and template registers
+   * - 4
+     - SAD lane stage 1 (masked absolute differences)
+   * - 5
+     - SAD lane stage 2 (their sum)
+   * - 6
+     - Accumulators over template rows
+   * - 7
+     - Refinement minimum tree, stage 1
    * - 8
-     - Vector-length penalty and edge cost
-   * - 9 to 11
-     - Minimum tree over 25 candidates
-   * - 12
-     - Next window address into the SRAM address register
+     - Refinement minimum tree, stage 2
+   * - 9
+     - Running minimum, and the state moves to REFINE_PREPARE
+   * - 10
+     - REFINE_PREPARE (centre and edge limits of the next level)
+   * - 11
+     - First read of the next level granted
 
-The minimum tree registers after every two comparison levels. Over 25 candidates it has
-ceil(log2 25) = 5 levels and so (5 + 1) / 2 = 3 stages. A stage has 909 - 30 = 879 ps at SS
-0.63 V 100 C, less the launching flop's clock-to-output and the capturing flop's setup. The SRAM
-stage starts from the macro's 218 ps clock-to-output, 229 ps with the 5% derate.
+The running minimum compares the coarse and the refinement results with the best cost in
+parallel and selects afterwards, and a patch-return register separates the window staging from
+the SRAM read. A stage has 909 - 30 = 879 ps at SS 0.63 V 100 C, less the launching flop's
+clock-to-output and the capturing flop's setup. The SRAM stage starts from the macro's 218 ps
+clock-to-output, which the constraints raise by 10% because the macros have a typical view only.
 
 4 DRAM traffic
 ==============
@@ -444,8 +549,9 @@ writes its own level-0 and level-2 planes, so the engine never rebuilds them fro
 4.2 Bursts and beats per block
 ------------------------------
 
-The following table counts the AXI traffic of one engine for one block. A read request is 1 to 3
-beats, and a request that would cross a 4 KB boundary is split into two bursts.
+The following table counts the AXI traffic of one engine for one block at W = 7680 and 16 lanes.
+A read request is 1 to 3 beats, and the top splits a request that would cross a 4 KB boundary
+into two bursts. The counts are upper bounds, because rows outside the frame are not fetched.
 
 .. list-table::
    :header-rows: 1
@@ -467,17 +573,17 @@ beats, and a request that would cross a 4 KB boundary is split into two bursts.
      - 40 to 60
      - 20 rows of 24 samples (48 bytes) from an 8-byte boundary, two or three beats a row
    * - REF_L2 band
-     - 8 / NB
-     - 20 / NB
-     - Two rows of 10 beats a block row, in requests of at most 3 beats
+     - 6 / NB = 0.1
+     - 18 / NB = 0.3
+     - Two rows of 9 beats a block row, in requests of 3 beats
    * - 4 KB splits
      - at most 0.44 (mean)
      - 0
      - A b-beat request from a 32-byte boundary crosses with probability (b - 1) / 128
    * - Reads
-     - 52.6
+     - 52.5
      - 72.3 to 108.3
-     -
+     - 52.1 engine requests
    * - Writes
      - 26
      - 42
@@ -486,49 +592,61 @@ beats, and a request that would cross a 4 KB boundary is split into two bursts.
 The patch starts at the block's level-0 origin plus 4 x v2 less (8, 6). Refinement 2 can reach
 vectors of 4 x v2 + [-6, 6] and its template is 8 samples wide, so it reads columns and rows -6 to
 13 from the block's origin plus 4 x v2. The start column is moved to -8, a multiple of 4 samples,
-which gives 24 columns and 20 rows.
-The first block row of a frame fetches all 18 band rows that exist (at most 180 beats in 72
-bursts), once a frame.
+which gives 24 columns and 20 rows. The first block row of a frame fetches the 10 band rows that
+exist (30 requests of 3 beats), once a frame.
 
 Write bursts never cross 4 KB. An OUT row is 32 bytes from a 32-byte boundary, and an OUT_L0 or
 OUT_L2 row lies inside one 16-byte beat.
 
-With eight engines at 2,048 cycles a block, reads take 0.205 bursts a cycle and 28% to 42% of
-the R channel's beats (8 x 72.3 / 2,048 to 8 x 108.3 / 2,048). Writes take 0.10 bursts a cycle
-and 16.4% of the W channel's beats (8 x 42 / 2,048).
+With eight engines at 2,048 cycles a block, reads take 8 x 52.5 / 2,048 = 0.205 bursts a cycle
+and 28% to 42% of the R channel's beats (8 x 72.3 / 2,048 to 8 x 108.3 / 2,048). Writes take
+8 x 26 / 2,048 = 0.102 bursts a cycle and 16.4% of the W channel's beats (8 x 42 / 2,048).
 
-4.3 Read latency
-----------------
+4.3 Read latency and throughput
+-------------------------------
 
-The read master keeps at most 16 bursts outstanding for each engine ID and 128 in all. Read
-latency L is counted in ``clk`` cycles from the AR handshake to the burst's last R beat. Two limits
-set the latency at which 2,048 cycles a block holds.
+The read master keeps at most 16 bursts outstanding for each engine ID and 128 in all, and each
+engine keeps at most 16 requests from their issue until their beats are copied. Read latency L is
+counted in ``clk`` cycles from the AR handshake to the burst's last R beat. With 16 requests in
+flight an engine completes at most 16 every L cycles, and a block needs 52.1 of them, so the block
+period is at least 52.1 x L / 16 cycles. At the top, where splits bring a block to 52.5 bursts,
+the bound for 2,048 cycles a block is::
 
-The outstanding limit is the first. With 16 bursts in flight one engine completes at most 16
-bursts every L cycles, and a block needs 52.6, so::
+    16 / L >= 52.5 / 2048        gives   L <= 624 cycles (567 ns)
 
-    16 / L >= 52.6 / 2048        gives   L <= 623 cycles (566 ns)
+The engine is limited by this bound. The following table gives the measured ``block_cycles``.
 
-The 128 in all give the same figure for eight engines.
+.. list-table::
+   :header-rows: 1
 
-The patch chain is the second. The patch of block n + 1 can be requested only after its coarse
-search, and refinement needs all of it. The engine requests the patch ahead of any other fetch,
-and its 20 bursts then take slots at the rate at which they free, 16 every L cycles. The last
-patch burst is issued 20/16 L after the coarse search and returns L later. With at most 250
-cycles for the pyramid and the coarse search and at most 400 for level 1, both refinements and
-smoothing::
+   * - Run
+     - Read latency
+     - ``block_cycles``
+     - Peak reads outstanding
+   * - bench-engine (engine bench, workload, commit 247fa7e)
+     - 512
+     - 1,666
+     - not reported
+   * - bench-top (top bench, workload, eight engines, commit 247fa7e)
+     - 512
+     - 1,869
+     - 128
+   * - engine bench at 600 cycles (not a recorded run)
+     - 600
+     - 1,998
+     -
 
-    250 + (20/16 + 1) x L + 400 <= 2048        gives   L <= 621 cycles
-
-2,048 cycles a block therefore holds up to a read latency of about 620 cycles (560 ns). At the
-512 cycles of the sustained workload run, one engine keeps 52.6 x 512 / 2,048 = 13.2 bursts in
-flight on average and the eight keep 105, and the patch chain takes 1,802 of the 2,048 cycles.
-These are estimates from the budgets above. The workload run measures ``block_cycles`` and the
-peak outstanding count.
+The engine bench at 512 cycles sits on the bound (52.1 x 512 / 16 = 1,667), and its figure at 600
+cycles puts 2,048 cycles a block at about 615 cycles of latency at the engine's ports. In the top
+each round trip also passes the top's pipeline stages and the shared AR channel. Scaled linearly
+from the bench-top figure, 2,048 cycles a block holds up to about 565 cycles of DRAM read latency.
+This is an estimate, not a run.
 
 Write responses take no part in the block schedule, but a frame is done only when every write has
-its response. At 512 cycles of write-response latency, 0.10 x 512 = 52 write bursts are in
-flight.
+its response, and the write master keeps at most 64 bursts waiting for their responses. At 2,048
+cycles a block the eight engines issue 0.102 write bursts a cycle, so 64 bursts cover a
+write-response latency of 630 cycles (0.111 a cycle and 575 cycles at the bench-top rate). At 512
+cycles about 52 bursts are in flight.
 
 5 Clocks, resets and modes
 ==========================
@@ -567,13 +685,36 @@ The only modes are ``func`` and ``shift``. In ``shift`` the tester holds ``scan_
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk``, ``presetn`` for ``pclk`` and
 ``jtag_trst_n`` for ``jtag_tck``. Each is asserted asynchronously and released through a
-two-stage synchronizer in its domain, so the logic leaves reset on the second rising edge of its
-clock after the pin rises. Flops use the synchronized reset synchronously, because the ASAP7 scan
-flops have no asynchronous reset. The synchronizers and the TAP flops are the only flops with an
-asynchronous reset, and neither is on a scan chain. The TAP takes ``jtag_trst_n`` asynchronously
-because IEEE 1149.1 requires TRST to act without TCK. In ``test_mode`` each synchronizer passes
-its pin straight through, so scan controls the reset. The top registers ``rst_n`` before it
-reaches the engines, which take it as a synchronous reset.
+two-stage synchronizer in its domain, whose output rises on the second rising edge of its clock
+after the pin rises. Flops use the synchronized reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset. The synchronizers and the TAP flops are the only flops with an
+asynchronous reset, and neither is on a scan chain. The TAP takes its synchronized reset
+asynchronously because IEEE 1149.1 requires TRST to act without TCK. In ``test_mode`` each
+synchronizer passes its pin straight through, so scan controls the reset.
+
+The synchronized ``clk`` reset passes one register before the top's ``clk`` logic and a second
+one, a flop per engine, before each engine, so no reset net spans the die. The following table
+gives, counted in rising edges of the domain's clock from the pin's edge, when each part of the
+logic takes its reset values and its first active edge after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Reset values from
+     - First active edge
+   * - APB register file and noise table
+     - edge 1 (``apb_pready`` and ``irq`` are forced to 0 at once)
+     - edge 3
+   * - TAP
+     - at once (asynchronous)
+     - edge 3
+   * - Top ``clk`` logic (AXI masters, dispatcher, ``clk`` side of the crossings)
+     - edge 2
+     - edge 4
+   * - Engines
+     - edge 3
+     - edge 5
 
 The following table gives what each reset does when it is asserted alone.
 
@@ -590,60 +731,115 @@ The following table gives what each reset does when it is asserted alone.
        keep their values, and a START written during the reset stays pending and is taken after
        it.
    * - ``presetn``
-     - Returns every APB register, including IRQ_STATUS and FRAME_COUNT, to its reset value. A
-       frame in progress continues. A frame-done or error event during the reset or in the cycle
-       after it is not recorded. A snapshot being read is discarded, and no frame starts from
-       it.
+     - Returns every APB register, including IRQ_STATUS, FRAME_COUNT and the noise table, to its
+       reset value. A frame in progress continues. A frame-done or error event during the reset
+       or in the cycle after it is not recorded. A snapshot being read is discarded, and no
+       frame starts from it.
    * - ``jtag_trst_n``
      - Puts the TAP in Test-Logic-Reset with IDCODE in the instruction register. A BIST run in
        progress completes, and the reset never starts one.
 
-No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` the AXI
-masters drive every VALID and READY low and the engines accept no row. During ``presetn``
-``apb_pready`` is low, so no APB transfer completes. During ``jtag_trst_n`` the TAP ignores
-``jtag_tms`` and ``jtag_tdi``.
+No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is 0 from the
+moment ``presetn`` falls, and the TAP ignores ``jtag_tms`` and ``jtag_tdi`` during
+``jtag_trst_n``. The AXI VALID and READY outputs are registers of the top's ``clk`` logic, so they
+are 0 from the second rising edge of ``clk`` after ``rst_n`` falls. Until then they hold their
+last values, and the interconnect, held in reset by the same ``rst_n``, takes no transfer. The
+engines accept no row during their reset.
 
 5.3 Crossings
 -------------
 
-Signals cross between domains in four groups, and no other path joins two domains.
+Signals cross between domains in the groups below, and no other path joins two domains. The
+following table lists every crossing of the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Synchronizer or capture
+     - Scheme
+   * - Frame-start request level
+     - ``pclk``, ``clk``
+     - ``u_clk_crossing.u_level_sync``
+     - Level, request and acknowledge
+   * - Synchronized ``pclk`` reset
+     - ``pclk``, ``clk``
+     - ``u_clk_crossing.u_level_sync``
+     - Reset level, watched through the snapshot read and the wait after it
+   * - BIST request level
+     - ``jtag_tck``, ``clk``
+     - ``u_clk_crossing.u_level_sync``
+     - Level held by the TAP until the echo returns
+   * - NOISE[0..63]
+     - ``pclk``, ``clk``
+     - captured in ``u_dispatcher.cfg_word``
+     - Data qualified by the frame-start handshake
+   * - FRAME_SIZE, PARAMS, NO_REF, BASE_*
+     - ``pclk``, ``clk``
+     - captured in ``u_snapshot_port.word_data``
+     - Data qualified by the frame-start handshake
+   * - Acknowledge, frame-done, read-error and write-error toggles
+     - ``clk``, ``pclk``
+     - ``u_pclk_crossing.u_toggle_sync``, two delay flops and an edge register
+     - Events, ignored while the ``clk`` reset level is high, during ``presetn`` and one cycle
+       after
+   * - ``clk`` reset level
+     - ``clk``, ``pclk``
+     - ``u_pclk_crossing.u_level_sync``
+     - Reset level, stretched to 32 ``clk`` cycles after the release
+   * - Frame busy, BIST busy
+     - ``clk``, ``pclk``
+     - ``u_pclk_crossing.u_level_sync``
+     - Levels
+   * - BIST echo, done and fail
+     - ``clk``, ``jtag_tck``
+     - ``u_tap.u_bist_sync``
+     - Levels, done one flop behind fail
+
+The synchronizers have no reset and keep running through the reset of their own domain, so the
+receiving side sees the source's true value as soon as its reset ends. Every register-to-register
+path between two clocks is bounded to one ``clk`` period (909 ps) without clock latency, so the
+bits of one synchronizer stay within a cycle of each other, and its hold check is dropped.
 
 Frame start uses a request and acknowledge handshake, so the configuration is data qualified by
 it. A pending START raises a request level towards ``clk`` once the synchronized status shows no
-frame, no ``clk`` reset and no BIST run. While the request is high (STATUS.SNAPSHOT), ``pclk``
-holds every write to the configuration and the noise table with ``apb_pready`` low. The ``clk``
-domain takes the request on its rising edge when idle, and a frame request takes precedence over
-a BIST request that arrives in the same cycle. It reads the 64 noise entries and the registers
-word by word, each captured with an enable that follows the handshake, and then waits eight
-cycles, which cover the synchronizer delay of the ``pclk`` reset after the last capture. If the
-``pclk`` reset was seen at any time from the first word to the end of that wait, the snapshot is
-discarded and no frame starts. Otherwise ``clk`` acknowledges with a toggle, ``pclk`` clears
-START, lowers the request and sets BUSY, and the dispatcher sends the words to the engines and
-then the block rows. If the ``clk`` reset level or a BIST run is seen before the acknowledge,
-``pclk`` withdraws the request, releases the held writes and raises the request again later.
+frame, no ``clk`` reset and no BIST run, and no configuration write is in progress. While the
+request is high (STATUS.SNAPSHOT), ``pclk`` holds every write to CTRL, the configuration and the
+noise table with ``apb_pready`` low. The ``clk`` domain takes the request on its rising edge when
+the dispatcher and the engines are idle, and a frame request takes precedence over a BIST
+request in the same cycle. It reads the 64 noise entries and 13 register words one a cycle, each
+captured with an enable that follows the handshake, and then waits eight cycles, which cover the
+synchronizer delay of the ``pclk`` reset after the last capture. If the ``pclk`` reset was seen at
+any time from the first word to the end of that wait, the snapshot is discarded and no frame
+starts. Otherwise ``clk`` acknowledges with a toggle, ``pclk`` clears START, lowers the request
+and sets BUSY, and the dispatcher sends the words to the engines and then the block rows. If the
+``clk`` reset level or a BIST run is seen before the acknowledge, ``pclk`` withdraws the request,
+releases the held writes and raises the request again later.
 
-The hold lasts from the request to the acknowledge. That is about three ``clk`` cycles of
-synchronizer, 64 + 13 words and 8 cycles of wait, about 90 ``clk`` cycles (82 ns, 17 ``pclk``
-cycles), plus three or four ``pclk`` cycles for the acknowledge, within the limit of 40 ``pclk``
-cycles.
+The hold lasts from the request to the acknowledge. The request takes three ``clk`` cycles to be
+seen, the reads about 80 cycles and the wait eight, about 91 ``clk`` cycles (83 ns, 17 ``pclk``
+cycles). The acknowledge then takes five or six ``pclk`` cycles through its synchronizer and the
+two delay flops, so the hold is about 23 ``pclk`` cycles, within the limit of 40.
 
 Frame done crosses as a toggle. The dispatcher flips it only when every block of the frame has
 retired in every engine and every write of the frame has its B response. ``pclk`` synchronizes the
-toggle, delays it two more cycles and compares it with an edge register. The ``clk`` reset state
-crosses as a synchronized level, stretched in ``clk`` to at least 32 cycles (29 ns, about six
-``pclk`` cycles) after ``rst_n`` releases. The two synchronizers can differ by one ``pclk`` cycle,
-and the extra delay of two cycles makes the level arrive first, even for an ``rst_n`` pulse of a
-few nanoseconds. While the level is high, and during ``presetn`` and one cycle after, the edge
-register loads the delayed toggle, so no change is reported. A rising reset level seen while BUSY
-is 1 records FRAME_ABORT. Read and write error responses cross in the same way as events of their
-own, and a ``rst_n`` never records one. An error toggle changes at most once in 32 ``clk``
-cycles, so errors in between are merged into its next change.
+toggle, delays it two more cycles and compares it with an edge register that follows it in every
+cycle. The ``clk`` reset state crosses as a synchronized level, stretched in ``clk`` to 32 cycles
+(29 ns, about six ``pclk`` cycles) after the reset ends. The two synchronizers can differ by one
+``pclk`` cycle, and the extra delay of two cycles makes the level arrive first, even for an
+``rst_n`` pulse of a few nanoseconds. While the level is high, and during ``presetn`` and one
+cycle after, a change of the delayed toggle is not reported. FRAME_ABORT is recorded in the first
+``pclk`` cycle in which the reset level is high while BUSY is set, and BUSY then falls. Read and
+write error responses cross in the same way as events of their own, and an ``rst_n`` never
+records one. An error toggle changes at most once in 32 ``clk`` cycles, so errors in between are
+merged into its next change.
 
-Status returns to ``pclk`` through two-stage synchronizers (STATUS.CLK_RESET and BIST_BUSY).
-
-Memory BIST is requested from the TAP through a request and acknowledge handshake into ``clk``,
-so that a ``jtag_trst_n`` cannot look like a request. Its done and fail levels return to
-``jtag_tck`` through synchronizers.
+Memory BIST is requested from the TAP as a level. Update-DR of MBIST_START with 1 raises it, and
+the TAP holds it until the ``clk`` side's echo returns through ``u_tap.u_bist_sync``. The ``clk``
+side acts on the level's rising edge, so a ``jtag_trst_n``, which lowers the level, never starts a
+run. A request made while the previous handshake is open waits for the echo to fall, and then
+gives a run of its own. Done and fail return to ``jtag_tck`` as levels.
 
 6 Test
 ======
@@ -651,20 +847,19 @@ so that a ``jtag_trst_n`` cannot look like a request. Its done and fail levels r
 6.1 Scan
 --------
 
-Every flop is on a scan chain except the TAP and the reset synchronizers. The flow replaces flops
-with ASAP7 scan flops and stitches the chains by location, with one clock domain a chain, so no
-lockup latch is needed. Clock gates are ICG cells behind a wrapper whose test enable is
-``test_mode``. ``scan_out`` is gated by ``test_mode``, so it is constant 0 in ``func``.
+Every flop is on a scan chain except the TAP and the reset synchronizers. After the floorplan the
+flow replaces every flop with its ASAP7 scan flop, and after global placement it stitches the
+chains by location, with one clock domain a chain, so no lockup latch is needed. Clock gates are
+ICG cells behind a wrapper whose test enable is ``test_mode``. ``scan_out`` is gated by
+``test_mode``, so it is constant 0 in ``func``.
 
-There are 18 chains. Each engine has two, stitched inside the hardened partition, and the top has
-two of its own, one for its ``clk`` flops and one for its ``pclk`` flops. Because the eight
-engines share one netlist, both engine chains have the same length in every copy. An engine's
-flops are split between its two chains by location, so each holds about half of them, and the
-top's two chains hold its ``clk`` and its ``pclk`` flops. A full load takes as many shift cycles
-as the longest chain has flops, at 10 ns a cycle.
-
-The following table gives the chains. The lengths come from the flow's scan report of the
-synthesized netlists and are entered when that run has been made.
+There are 18 chains. Each engine has two, stitched inside the hardened partition, chain 0 in its
+west half and chain 1 in its east half. Because the eight engines share one netlist, both engine
+chains have the same length in every copy. The top has two chains of its own, chain 16 with its
+``clk`` flops (AXI masters, dispatcher, ``clk`` side of the crossings) and chain
+17 with its ``pclk`` flops (APB registers, the 1,024 flops of the noise table, ``pclk`` side of
+the crossings). The following table gives the chains with the lengths that the floorplan check
+traced in placed databases.
 
 .. list-table::
    :header-rows: 1
@@ -673,24 +868,33 @@ synthesized netlists and are entered when that run has been made.
      - Ports
      - Domain
      - Length (flops)
+     - Source
    * - Engine e, chain 0
      - ``scan_in[2e]``, ``scan_out[2e]``
      - ``clk``
-     - not yet measured
+     - 3,078
+     - CI placement of commit 247fa7e (3,049 in run engine16)
    * - Engine e, chain 1
      - ``scan_in[2e+1]``, ``scan_out[2e+1]``
      - ``clk``
-     - not yet measured
+     - 3,077
+     - CI placement of commit 247fa7e (3,048 in run engine16)
    * - Top, chain 16
      - ``scan_in[16]``, ``scan_out[16]``
      - ``clk``
-     - not yet measured
+     - 3,925 to 4,082 (estimate)
+     - Top trial placements on a trial netlist
    * - Top, chain 17
      - ``scan_in[17]``, ``scan_out[17]``
      - ``pclk``
-     - not yet measured
+     - 1,360 (estimate)
+     - Top trial placements on a trial netlist
 
-A scan shift simulation through every chain on the final netlist shows that the chains work.
+An engine holds 6,155 scan flops. The pipelining of commit 247fa7e added 58 of them to the 6,097
+of run engine16. A full load takes as many
+shift cycles as the longest chain has flops, about 4,100 cycles or 41 us at 10 ns. The top's
+lengths are final only after its scan insertion on the final netlist. The scan shift simulation
+through every chain has not been run yet.
 
 6.2 Memory BIST
 ---------------
@@ -701,16 +905,18 @@ Each engine runs March C- on its seven SRAMs at once in ``clk``. The sequence ov
     up-or-down(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up-or-down(r0)
 
 The two 128-word macros take part for addresses 0 to 127 only. Every bit of a written word equals
-the pattern bit, and each read is compared when its data returns two cycles later. Any mismatch
-sets fail, and done rises after the last compare. The sequence is 10 x 256 = 2,560 operations, so
-a run takes about 2,560 ``clk`` cycles (2.3 us).
+the pattern bit, and each read is compared when its data returns two cycles later. Any mismatch,
+or a read that returns no ``read_valid``, sets fail, and done rises after the last compare. The
+sequence is 10 x 256 = 2,560 operations, one a cycle, so a run takes about 2,560 ``clk`` cycles
+(2.3 us).
 
-BIST is started and read through the TAP. The top passes one start to all eight engines, and
-reports done when all eight are done and fail when any has failed. A request is acted on only
-while the dispatcher is idle and no AXI transaction is outstanding, and frame start waits while
-BIST runs. BIST leaves the SRAMs at zero, which is harmless, because every frame reloads the noise
-table and the vector SRAM holds no state across frames. A BIST run through the TAP on the final
-netlist shows that it works.
+BIST is started and read through the TAP (section 5.3). The top passes one start to all eight
+engines, and reports done when all eight are done and fail when any has failed. A request is
+acted on only while the dispatcher is idle, the engines are idle and no AXI transaction is
+outstanding, and frame start waits while BIST runs. BIST leaves the SRAMs at zero, which is
+harmless, because every frame reloads the noise table and the vector SRAM holds no state across
+frames. The top bench runs BIST through the TAP on the RTL (bench-top, item bist). The run on the
+final netlist has not been made yet.
 
 7 Floorplan
 ===========
@@ -719,8 +925,9 @@ netlist shows that it works.
 ----------
 
 The seven SRAMs stand in two columns along the west and east edges of the engine, mirrored so
-that their pins (on M4, on one long edge) face the datapath between them. The following table
-gives the columns, with macro sizes from the platform's abstracts.
+that their pins (on M4, on one long edge) face the datapath between them. Each column is stacked
+from the north end of the core towards the interface edge, with one 0.54 um row between macros.
+The following table gives the columns, with macro sizes from the platform's abstracts.
 
 .. list-table::
    :header-rows: 1
@@ -728,40 +935,75 @@ gives the columns, with macro sizes from the platform's abstracts.
    * - Column
      - Orientation
      - Macros, north to south
-     - Height
+     - Height with gaps
    * - West
      - mirrored about Y
      - ``u_band_even`` (84), ``u_patch_a`` (42), ``u_vectors`` (42)
-     - 168.0 um
+     - 169.08 um
    * - East
      - R0
      - ``u_band_odd`` (84), ``u_patch_b`` (42), ``u_cur_block`` (21.6), ``u_ref_block`` (21.6)
-     - 169.2 um
+     - 170.82 um
 
-All macros are 16.72 um wide. The band SRAMs sit at the far end from the interface edge, either
-side of the alignment shifter and the lanes, and the vector and block SRAMs next to it.
+All macros are 16.72 um wide and carry a 2 um halo. The band SRAMs sit at the far end from the
+interface edge, either side of the alignment shifter and the lanes, and the vector and block
+SRAMs next to it.
 
-The engine size follows from these columns. The east column with a 2 um halo at each end is
-173.2 um, and a height of 176 um leaves 2.8 um of margin. Each column with its 2 um halo on the
-datapath side takes 16.72 + 2 = 18.72 um. The engine's 24,000 cells are estimated at 4,400 um2
-(0.18 um2 a cell), and at 53% they need 4,400 / 0.53 = 8,300 um2, which is 47.2 um of width at
-176 um. The width is then 47.2 + 2 x 18.72 = 84.6 um, taken as 85 um. The engine is about
-85 x 176 um (14,960 um2), and its placeable area of (85 - 37.44) x 176 = 8,370 um2 gives 52.6%.
+The engine is 108.00 x 176.04 um (19,012 um2), with its core inset 1.08 um on every side. The
+height follows from the east column. The core is 173.88 um tall (322 rows of 0.54 um), which
+leaves 3.06 um below the east column for its halo. The width is chosen so that the placed cells
+fill 53% of the free area, which is the core less the macros with their halos. At 108 um the free
+area is 11,642 um2, and the placed cells of 6,160 to 6,226 um2 fill 52.9% to 53.5% of it (run
+engine16 and the later CI placements).
 
-Utilization is standard-cell area over the placeable area, which leaves out macros with their
-halos, the keep-out and blockages. The engine floorplan run measures it.
+The plan's engine of about 85 x 176 um cannot hold these cells. The plan estimated 4,400 um2 of
+cells (24,000 at 0.18 um2) and a placeable area of (85 - 37.44) x 176 = 8,370 um2, which leaves
+out the halos at the macros' ends and the core margin. The following table compares the plan with
+the engine as built.
 
-The engine's ports face the spine on its interface edge. They are 508 pins on M5, and at one pin
-every three tracks (0.144 um) they take 73 um of the 85 um edge. M5 and M6 pass over the macros,
-which block M1 to M4 only.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+   * - Outline
+     - 85 x 176 um
+     - 108.00 x 176.04 um
+   * - Standard-cell area
+     - 4,400 um2
+     - 5,496.0 um2 after synthesis, 6,160 to 6,226 um2 placed
+   * - Free area
+     - 8,370 um2
+     - 11,642 um2 (floorplan check)
+   * - Utilization
+     - 52.6%
+     - 52.9% to 53.5%
+
+Each micrometre of width adds one core height, 173.88 um2, of free area. At 85 um the free area is
+therefore 11,642 - 23 x 173.88 = 7,643 um2, which at 53% holds 4,051 um2 of cells, less than the
+plan's own estimate. The placed cells would fill 6,226 / 7,643 = 81% of it. At 53% they need
+6,226 / 0.53 = 11,747 um2, which is 85 + (11,747 - 7,643) / 173.88 = 108.6 um of width, and 108 um
+gives 53.5%, within the floorplan check's tolerance of 3 points. The first placement at 32 lanes
+was 119.07 um wide, and its 8,207 um2 of cells filled 60.5% of 13,567 um2 (run engine/base).
+
+The engine's 508 signal pins are on its south edge (the interface edge) on M5, one on every second
+track (0.096 um), in ten groups 0.48 um apart and ordered after the data flow. Scan chain 0 is at
+the west end, then dispatch and snapshot beside the vector SRAM, status and BIST, fetch,
+``rd_data[127:0]`` with ``rd_valid`` and ``rd_last``, ``clk`` and ``rst_n``, ``rd_data[255:128]``,
+write control and strobes, and ``wr_data``. Scan chain 1, ``scan_en`` and ``test_mode`` are at the
+east end. The pins span about 53 um, centred on the edge. The supply pins are the M6 straps. M5
+and M6 pass over the macros, which block M1 to M4 only.
 
 7.2 Die
 -------
 
 The die is built from south to north as a south strip, the lower row of four engines, the spine,
 and the upper row of four engines. The lower row is mirrored about X so that its interface edge
-faces north, and the upper row is R0 with its interface edge south. The following table gives the
-first outline, with y measured from the south edge.
+faces north, and the upper row is R0 with its interface edge south. The outline below is the
+trial outline for 108 um engines. RTL freeze has not been declared, and the final outline is
+fixed only then. The following table gives the trial outline, with y measured from the south
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -770,45 +1012,46 @@ first outline, with y measured from the south edge.
      - y (um)
      - Contents
    * - South strip
-     - 0 to 12
-     - AXI port buffers and the first and last register stage
+     - 1.08 to 13.08
+     - AXI port stage
    * - Lower engine row
-     - 12 to 188
+     - 13.08 to 189.12
      - Four engines, interface edge north
    * - Spine
-     - 188 to 274
+     - 189.12 to 387.84
      - Top logic, buses, keep-out
    * - Upper engine row
-     - 274 to 450
+     - 387.84 to 563.88
      - Four engines, interface edge south
-   * - North margin
-     - 450 to 456
-     -
 
-The engines in a row stand 11 um apart, within the limit of 12 um, and the four columns start at
-x = 3.5, 99.5, 195.5 and 291.5 um. The width is 4 x 85 + 3 x 11 = 373 um, taken as 380 um with
-3.5 um at each side. The stack is 12 + 176 + 86 + 176 = 450 um, and a height-to-width ratio of 1.2
-(core height over core width, as the flow states it) gives 1.2 x 380 = 456 um, so 6 um are left
-at the north edge. The first outline is about 380 x 456 um (173,280 um2), and it is fixed at RTL
-freeze.
+The core is inset 1.08 um from the die's edges. Its width is four engines, three 11 um channels
+and a 2 um halo at each end, 4 x 108 + 3 x 11 + 2 x 2 = 469 um, and the engine columns start at
+x = 3.08, 122.08, 241.08 and 360.08 um. The channels are within the limit of 12 um. The core
+height is 1.2 x 469 = 562.8 um (core height over core width, as the flow states it), so the die
+is 471.16 x 564.96 um (266,186 um2). The plan's first outline of about 380 x 456 um was drawn for
+85 um engines.
 
 The keep-out is 50 x 50 um, centred a third of the way in from the west edge and halfway up, at
-(126.7, 228). It spans x = 101.7 to 151.7 and y = 203 to 253, so it lies in the spine above the
-second engine column. It holds no cells and no routing below M8.
+(157.05, 282.48). It spans x = 132.05 to 182.05 and y = 257.48 to 307.48, so it lies in the spine
+over the second engine column (x = 122.08 to 230.08). It holds no cells and no routing below M8.
+Its rows are cut, and M1 to M7 are obstructed over it.
+
+A trial placement of the top at this outline, on a trial engine abstract, gave a core ratio of
+1.200, channels of 11 um, no cell or wire in the keep-out, and 58.1% utilization in the top's
+regions (3,795 of 6,529 um2). It is a trial figure of the floorplan check, not a run of the table.
 
 7.3 Spine and channels
 ----------------------
 
-The spine must give the keep-out at least 12 um of channel above and below. The south strip puts
-the spine's centre 6 um above the stack's half height, so the spine needs 50 + 2 x 12 + 2 x 6 =
-86 um. With the 6 um north margin the channels are 203 - 188 = 15 um below the keep-out and
-274 - 253 = 21 um above it.
+The spine is 562.8 - 12 - 2 x 176.04 = 198.72 um tall. The aspect ratio sets it, not the
+keep-out, and the channels beside the keep-out are 257.48 - 189.12 = 68.36 um below it and
+387.84 - 307.48 = 80.36 um above it, against the minimum of 12 um.
 
 Every east-west signal of the two engines west of the keep-out passes through these channels on
-M4 (0.048 um pitch) and M6 (0.064 um pitch). The 36 um of channel give 750 + 562 = 1,312
-tracks, against 500 + 375 = 875 at the 12 um minimum. The write streams of the western engines
-are merged west of the keep-out, and the configuration and noise table travel word by word. The
-following table gives the estimated crossing.
+M4 (0.048 um pitch) and M6 (0.064 um pitch), 36.5 tracks for each micrometre of channel. The
+149 um of channel give about 5,420 tracks, against 875 at the 12 um minimum. The write streams of
+the western engines are merged west of the keep-out, and the configuration and noise table travel
+word by word. The following table gives the estimated crossing.
 
 .. list-table::
    :header-rows: 1
@@ -830,36 +1073,40 @@ following table gives the estimated crossing.
    * - Total
      - 630
 
-The crossing takes 630 / 1,312 = 48% of the tracks, under the 60% planned for it. At the 12 um
-minimum it would take 72%. The global route of ``mctf_top`` on engine abstracts reports the
-overflow beside the keep-out.
+The crossing takes about 12% of the tracks at the trial outline, and it would take 72% at the
+12 um minimum. The global route of ``mctf_top`` on engine abstracts, which reports the overflow
+beside the keep-out, has not been run yet.
 
-The APB register file, the TAP and the reset logic sit at the spine's west end beside the west
-pins. The AXI masters, the dispatcher and the noise table sit east of the keep-out near the die's
-centre. AXI wires cross the lower engine row on M7, which the engines leave free. The top's cells
-are confined to placement regions in the spine and the south strip, sized for 58% utilization.
-Its 15,000 cells at 0.18 um2 are 2,750 um2, so the regions total 2,750 / 0.58 = 4,740 um2. The
-rest of the spine holds bus repeaters, pipeline flops and decap only.
+The top's standard cells are fenced into three regions, each sized for 58% utilization with 5%
+allowed for the growth from floorplan to placement. The APB register file, the ``pclk`` side of
+the crossings, the TAP and the reset synchronizers sit in a 12 um column at the spine's west end
+beside the west pins. The AXI masters, the dispatcher, the noise table and the rest of the
+``clk`` logic sit east of the keep-out about the die's centre. The AXI port registers sit in the
+middle of the south strip. AXI wires cross the lower engine row on M7, which the engines leave
+free. The rest of the spine holds bus repeaters, pipeline flops and decap only.
 
 7.4 Pins and layers
 -------------------
 
-The AXI ports (528 pins) and ``clk`` and ``rst_n`` are on the south edge, on M5, with the clock
-and reset at its centre. The APB ports, ``pclk``, ``presetn``, ``irq``, the JTAG ports and the
-scan ports (127 pins) are on the west edge, on M4. Engines route signals on M1 to M6 and the top
-on M1 to M7, and M8 and M9 carry power only.
+The AXI ports (528 pins) and ``clk`` and ``rst_n`` are on the south edge on M5, one on every
+second track, with the clock and reset at its centre, the read channels west of them and the
+write channels east. The APB ports, ``pclk``, ``presetn``, ``irq``, the JTAG ports and the scan
+ports (127 pins) are on the west edge on M4, from 1 um above the spine's south side. Engines route
+signals up to M6 and the top up to M7, and M8 and M9 carry power only.
 
 8 Power grid
 ============
 
 The engine grid has M1 and M2 rails under the cell rows and M5 and M6 straps, and its supply pins
-are on M6. M5 straps cross the SRAMs' M4 supply pins. The top joins the engines' M6 pins with M7
-straps, and then M8 and M9. The keep-out carries no grid below M8.
+are the M6 straps. M5 straps over the SRAMs connect to their M4 supply pins. The top's own rows
+take the same rails and straps, M7 straps join the engines' M6 pins, and M8 and M9 carry the
+bumps' current down to them in VDD and VSS pairs, four pairs to a bump pitch. The keep-out carries
+no grid below M8.
 
 Bumps sit on a 50 um grid over the whole outline, alternating VDD and VSS, with one site over the
-keep-out's centre. On the 380 x 456 um outline that is 8 columns (x = 26.7 to 376.7) and 9 rows
-(y = 28 to 428), 72 sites. The site over the keep-out feeds the process monitor, so 71 feed the
-core.
+keep-out's centre. Sites closer than 8 um to the die's edge are left out. On the trial outline
+that is 9 columns (x = 57.05 to 457.05) and 11 rows (y = 32.48 to 532.48), 99 sites. The site
+over the keep-out feeds the process monitor, so 98 feed the core.
 
 The static IR limit is 3% of the supply on each rail at 1.25 times peak power. Static drop is
 linear in current, so the limit at the workload's power, which sign-off measures, is
@@ -890,55 +1137,149 @@ For IR analysis each ``fakeram_256x128`` counts as 3 mW and every other SRAM as 
 engine's SRAMs draw 2 x 3 + 5 x 2 = 16 mW and the die's 128 mW. Peak activity is the sustained
 workload run, with every engine at full search range. One engine grid must meet its limit in all
 eight placements, including the two beside the keep-out, and it stays as sized through routing.
-The IR analysis of each level at the workload's activity gives the measured drops.
+Power and IR drop have not been measured at either level.
 
 9 Sign-off targets
 ==================
 
-The following table gives the targets that every level is signed off against.
+The following table gives the targets that every level is signed off against, with the state of
+each. No level has been routed, so no target has been met at sign-off.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Target
+     - State
    * - Timing corners
      - Setup and hold at SS 0.63 V 100 C, hold also at FF 0.77 V 0 C, 5% OCV early and late
+     - Engine after placement at SS: WNS +23.6 ps (an ``rst_n`` input path), +62.1 ps register
+       to register, no failing endpoint (timing series engine_timing2, commit 247fa7e). Not
+       routed, FF and the top not timed.
    * - Power and IR corner
      - TT 0.70 V
+     - Not measured
    * - Clocks
      - As in section 5.1
+     - Constrained
    * - Setup uncertainty
      - 30 ps on ``clk``, 150 ps on ``pclk`` and ``jtag_tck``
+     - Constrained
    * - Hold uncertainty
      - 8 ps on every clock
-   * - AXI ports (``func``)
-     - 360 ps input, 400 ps output
-   * - APB ports and ``irq`` (``func``)
-     - 2.2 ns each way
-   * - JTAG ports
-     - 8 ns of 20 ns, both modes
-   * - Every port in ``shift``
-     - 3 ns of 10 ns
-   * - Port drive and load
-     - ``BUFx4_ASAP7_75t_R``, 5 fF
+     - Constrained
+   * - Port budgets
+     - Section 9.1
+     - Constrained, not timed after routing
    * - Modes
      - ``func`` and ``shift``, full scan and clock gating throughout
+     - Both modes constrained, scan chains traced (section 6.1), shift simulation not run
    * - Threshold voltage
      - SLVT at most 35% of cells, LVT and RVT unrestricted
+     - Engine 6.6% SLVT (run engine16)
    * - Static IR
      - 3% per rail at 1.25 times peak, 0.6% engine and 1.8% top at workload power
+     - Not measured
    * - Utilization
      - 53% in the engines, 58% for the top's logic
+     - Sections 7.1 and 7.2
    * - Channels between engines
      - 12 um at most
+     - 11 um
    * - Routing layers
      - Engine M1 to M6, top M1 to M7, M8 and M9 power only
+     - Engine held to M6 after placement (run engine16)
+   * - Cells
+     - Engine at most 48,000, top's own logic at most 30,000
+     - Section 1.2
    * - Throughput
      - ``block_cycles`` at most 2,048 at 512 cycles of read latency
+     - Section 4.3
+   * - DRC, LVS, antennas
+     - No class of error beyond a stock block's
+     - Not run
    * - Outline
-     - Rectangle, height to width 1.2, not yet declared
+     - Rectangle, height to width 1.2
+     - Trial outline (section 7.2), not declared
    * - RTL freeze
-     - Not yet declared
+     - Declared before the outline is fixed
+     - Not declared
 
-Port budgets are taken against the mean clock arrival at the port registers.
+9.1 Port budgets
+----------------
+
+Port budgets are taken against the mean clock arrival at the port registers. Every port has
+``BUFx4_ASAP7_75t_R`` as its driver and a load of 5 fF. The following table gives the budgets by
+port group and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - ``func``
+     - ``shift``
+   * - ``mctf_top``
+     - ``axi_*``
+     - 360 ps input, 400 ps output
+     - 3 ns of 10 ns
+   * - ``mctf_top``
+     - ``apb_*``, ``irq``
+     - 2.2 ns each way
+     - 3 ns of 10 ns
+   * - ``mctf_top``
+     - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``
+     - 8 ns of 20 ns
+     - 8 ns of 20 ns
+   * - ``mctf_top``
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out[16:0]``
+     - 360 ps input, 400 ps output
+     - 3 ns of 10 ns
+   * - ``mctf_top``
+     - ``scan_out[17]``
+     - 2.2 ns
+     - 3 ns of 10 ns
+   * - ``mctf_engine``
+     - every port
+     - 360 ps input, 400 ps output
+     - 3 ns of 10 ns
+
+The top launches and captures every engine port in a register of its spine, so the engine's
+budgets are the top's side of those paths. The top keeps 360 ps from its register to an engine
+input and 400 ps from an engine output to its register. That leaves the engine 909 - 360 - 30 =
+519 ps from an input pin to its register and 909 - 400 - 30 = 479 ps from its clock to an output
+pin, less setup and clock-to-output, after the 30 ps uncertainty. The test ports hold still while
+the filter runs, so in ``func`` they take the AXI budgets.
+
+The following table gives every timing exception and its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Exception
+     - Reason
+   * - Register to register between ``clk``, ``pclk`` and ``jtag_tck``
+     - Maximum delay 909 ps without clock latency, no hold check
+     - Every such path ends in a two-flop synchronizer or carries snapshot data held still by the
+       handshake (section 5.3)
+   * - ``rst_n`` and ``presetn`` in ``func``
+     - Maximum delay of one period of their clock, no removal check
+     - They reach only the asynchronous pins of their synchronizers, which absorb a release in
+       any phase
+   * - ``jtag_trst_n``
+     - Maximum delay 5 ns (a quarter of the TCK period), no removal check
+     - It resets the TAP asynchronously, usually with TCK stopped, and is released with TCK held
+   * - ``scan_en`` to ``clk`` registers of the top in ``func``
+     - Multicycle of 10 cycles for setup and 9 for hold
+     - It changes only at the tester's 100 MHz between shift and capture, and never while the
+       filter runs. No check proves this yet.
+   * - ``scan_en`` to ``pclk`` registers
+     - Maximum delay of one ``pclk`` period, no hold check
+     - It is an asynchronous input to those registers
+   * - SRAM macros
+     - Cell delay derated by 10% early and late, setup and hold checks raised by 10%
+     - The macros have a typical view only
+
+``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``, and ``scan_en`` at 1 in ``shift``.
+In ``func`` ``scan_en`` is left free, so the flow also repairs hold on the shift paths.

@@ -20,7 +20,7 @@ technology mapping, seven SRAM macros included, from ``synth_stat.txt``.
      - 53,424
      - 12,688.0
      - 7,184.3
-   * - lead/flow16
+   * - synth16
      - 16
      - 42,123
      - 10,999.8

@@ -102,6 +102,26 @@ module mctf_top (
   end
 
   // ---------------------------------------------------------------------------
+  // AXI handshakes in reset
+  // ---------------------------------------------------------------------------
+
+  // The synchronised reset falls as soon as rst_n does, while the masters'
+  // own registers clear only at later clock edges. Every valid and ready
+  // towards the interconnect is gated with it, so that none is high at any
+  // time during ARESETn.
+  logic master_arvalid;
+  logic master_rready;
+  logic master_awvalid;
+  logic master_wvalid;
+  logic master_bready;
+
+  assign axi_arvalid = master_arvalid & clk_reset_n;
+  assign axi_rready  = master_rready  & clk_reset_n;
+  assign axi_awvalid = master_awvalid & clk_reset_n;
+  assign axi_wvalid  = master_wvalid  & clk_reset_n;
+  assign axi_bready  = master_bready  & clk_reset_n;
+
+  // ---------------------------------------------------------------------------
   // Engine interface nets
   // ---------------------------------------------------------------------------
   logic [255:0]     rd_data;
@@ -466,13 +486,13 @@ module mctf_top (
     .rd_data        (rd_data),
     .rd_valid       (rd_valid),
     .rd_last        (rd_last),
-    .axi_arvalid    (axi_arvalid),
+    .axi_arvalid    (master_arvalid),
     .axi_arready    (axi_arready),
     .axi_araddr     (axi_araddr),
     .axi_arid       (axi_arid),
     .axi_arlen      (axi_arlen),
     .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
+    .axi_rready     (master_rready),
     .axi_rdata      (axi_rdata),
     .axi_rid        (axi_rid),
     .axi_rresp      (axi_rresp),
@@ -500,18 +520,18 @@ module mctf_top (
     .wr_data            (wr_data),
     .wr_strobe          (wr_strobe),
     .wr_last            (wr_last),
-    .axi_awvalid        (axi_awvalid),
+    .axi_awvalid        (master_awvalid),
     .axi_awready        (axi_awready),
     .axi_awaddr         (axi_awaddr),
     .axi_awid           (axi_awid),
     .axi_awlen          (axi_awlen),
-    .axi_wvalid         (axi_wvalid),
+    .axi_wvalid         (master_wvalid),
     .axi_wready         (axi_wready),
     .axi_wdata          (axi_wdata),
     .axi_wstrb          (axi_wstrb),
     .axi_wlast          (axi_wlast),
     .axi_bvalid         (axi_bvalid),
-    .axi_bready         (axi_bready),
+    .axi_bready         (master_bready),
     .axi_bid            (axi_bid),
     .axi_bresp          (axi_bresp),
     .write_error        (write_error),

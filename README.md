@@ -24,7 +24,7 @@ commit of that run. Runs are described in `runs/`.
 |---|---|---|---|
 | Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,667 | bench-engine, 6678d3d |
 | Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,870 | bench-top, 6678d3d |
-| Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 42,123 after synthesis, 45,037 placed | lead/flow16, engine16 |
+| Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 42,123 after synthesis, 45,037 placed | synth16, engine16 |
 | Engine setup slack at SS after placement | at least -45 ps (trial), 0 at sign-off | -140.6 ps, TNS -69.4 ns | engine16, 75dbdcb |
 | Engine utilization after placement | 53% | 53.5% | engine16 |
 | SLVT share of engine cells | at most 35% | 6.6% | engine16 |
