@@ -46,3 +46,14 @@ produce the figure.
      - 45,037
      - 6,226
      - 02_engine16_place.rst
+   * - engine
+     - mctf_engine, LANES 16, 108 um wide, commit 247fa7e
+     - detailed placement
+     - +23.6
+     - 0
+     - 42 endpoints (ideal clocks)
+     - \-
+     - \-
+     - 44,094
+     - 6,236
+     - 03_engine_place.rst
