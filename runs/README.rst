@@ -57,3 +57,14 @@ produce the figure.
      - 44,094
      - 6,236
      - 03_engine_place.rst
+   * - top trial16
+     - mctf_top on trial engine views, 471.16 x 564.96 um
+     - detailed placement
+     - about -576
+     - about -9.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 04_top_trial_place.rst

@@ -9,11 +9,12 @@ hardened `mctf_engine` partitions, one per vertical stripe, a 256-bit AXI4 read 
 128-bit AXI4 write master, the block-row dispatcher, the noise-model table, an APB register
 file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Engine after detailed placement, run engine16](runs/engine16_place.png)
+![Engine after detailed placement, run engine](runs/engine_place.png)
 
 The design is **not signed off**. It is at the trial-netlist stage: the RTL, benches,
-constraints and flow through placement are in place at full size, and the engine's placed
-timing does not yet meet the clock.
+constraints and flow through placement are in place at full size, and the engine meets the
+clock at the slow corner after placement. No level has been routed or run through a full
+sign-off yet, and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -22,27 +23,40 @@ commit of that run. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,667 | bench-engine, 6678d3d |
-| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,870 | bench-top, 6678d3d |
-| Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 42,123 after synthesis, 45,037 placed | synth16, engine16 |
-| Engine setup slack at SS after placement | at least -45 ps (trial), 0 at sign-off | -140.6 ps, TNS -69.4 ns | engine16, 75dbdcb |
-| Engine utilization after placement | 53% | 53.5% | engine16 |
-| SLVT share of engine cells | at most 35% | 6.6% | engine16 |
-| Top own cells | plan 15,000 (locked ceiling 30,000) | about 21,100 (trial, on an estimated engine abstract) | top trial |
-| Corners, clocks, uncertainty, I/O budgets | as in `doc/specification.rst` section 9 | constrained, not yet timed after routing | none |
+| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | CI trial of 8627cf4 (bench, mctf_engine) |
+| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,869, 128 reads outstanding at peak | CI trial of 8627cf4 (bench, mctf_top) |
+| Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 44,979 after synthesis, 44,094 placed | engine, 247fa7e |
+| Engine setup slack at SS after placement | at least -45 ps at this stage, 0 at sign-off | +23.6 ps, TNS 0 | engine, 247fa7e |
+| Engine hold after placement (ideal clocks) | 0 at sign-off | 42 endpoints, before the tree and hold repair | engine, 247fa7e |
+| Engine utilization after placement | 53% | 53.6% | engine, 247fa7e |
+| SLVT share of engine cells | at most 35% | 13.4% | engine, 247fa7e |
+| Engine scan chains | two, one clock each | 3,170 and 3,170 flops on clk | engine, 247fa7e |
+| Top own cells | plan 15,000 (locked ceiling 30,000) | about 15,600 mapped by Yosys; 21,144 in an earlier flow trial | top RTL trial (estimate) |
+| Top utilization in its regions | 58% | 58.1% (estimate on trial engine views) | top trial16 |
+| Outline | 1.2:1, fixed at RTL freeze | trial 471.16 x 564.96 um for 108 um engines; not frozen | top trial16 |
+| Corners, clocks, uncertainty, I/O budgets | specification section 9 | constrained; early sign-off runs of both levels pass | CI trial of 8627cf4 |
 | Static IR at 1.25x peak | at most 3% per rail | not measured | none |
-| DRC, LVS, antennas | clean | not run | none |
+| Timing after routing, DRC, LVS, antennas, power | clean | not run | none |
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model and its cases, the
-full-size RTL of both levels, self-checking benches of both levels (all runs pass), mutants
-at the engine, the flow of both levels through placement on a designed floorplan, and the
-floorplan and scan check.
+full-size RTL of both levels, self-checking benches of both levels (all runs pass), mutants at
+the engine level, the engine's placed timing at the slow corner, the flow of both levels
+through placement on a designed floorplan, the floorplan and scan check, and the early
+sign-off runs of both levels.
 
-Open, each with its figure in `signoff/pending`: engine placed timing (-140.6 ps), engine and
-top cell counts above plan, the top's placement on real engine views, clock trees, routing,
-GDS, sign-off at both levels, the IR analysis, RTL freeze and the final outline.
+Open:
+
+- Mutants at the top level: 24 of 30 caught against the bar of 26 (`signoff/pending`).
+- Cell counts: the engine is 1.9 times its planned 24,000 cells at the smallest lane count
+  (runs/01_trial_synthesis.rst), which also made the engine 108 um wide instead of 85 um and
+  the die larger than planned.
+- Clock trees, routing, GDS, hand-off views and full `signoff` runs at both levels, the IR
+  analysis, flat timing, the scan shift simulation and the four-state simulation.
+- The `scan_en` multicycle in the top's functional constraints has no proof or bench assertion
+  yet.
+- RTL freeze and the final outline.
 
 ## Use
 
