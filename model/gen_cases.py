@@ -48,6 +48,15 @@ def scene(rng, width, height, scale):
     return 1800 + scale * (shading + 320 * contrast * field)
 
 
+def stripes(width, height, period):
+    # Constant down each column, so every vertical offset of a block costs the same SAD
+    shape = (height + 2 * MARGIN, width + 2 * MARGIN)
+    x = np.arange(shape[1])
+    profile = (1800 + 600 * np.sin(2 * np.pi * x / period)
+               + 250 * np.sin(6 * np.pi * x / period + 1.0))
+    return np.tile(profile, (shape[0], 1))
+
+
 def mosaic(luma):
     # GRBG colour gains
     gain = np.ones(luma.shape)
@@ -82,8 +91,8 @@ def view(luma, width, height, motion):
     return mosaic(frame)
 
 
-def reference_frame(rng, luma, width, height):
-    pixels = capture(rng, mosaic(luma[MARGIN:MARGIN + height, MARGIN:MARGIN + width]), 0.5)
+def reference_frame(rng, luma, width, height, noise_scale=0.5):
+    pixels = capture(rng, mosaic(luma[MARGIN:MARGIN + height, MARGIN:MARGIN + width]), noise_scale)
     weights = np.clip(np.round(11 + 4 * smooth_noise(rng, pixels.shape, 2, 9)), 1, 15)
     frame = (weights.astype(np.int64) << 12) | pixels
     g0, _, g2 = model.pyramid(pixels)
@@ -122,6 +131,22 @@ def regional(rng, rows, columns):
     return motion
 
 
+# Horizontal motion in quads of the three blocks of a stripe row, by block row modulo 4.
+# Blocks of a row lie 5 quads apart, outside each other's refinement-2 grid. Odd rows move one
+# quad lower and take their horizontal motion from the up-right neighbour (row 1), the up
+# neighbour (row 3, blocks 1 and 2) or the last block of the row above (row 3, block 0).
+NEIGHBOUR_STEPS = [[-5, 0, 5], [0, 5, -5], [-5, 0, 5], [5, 0, 5]]
+
+
+def neighbour_steps(rng, rows, columns):
+    motion = np.zeros((rows, columns, 2), dtype=np.int64)
+    for r in range(rows):
+        for column in range(columns):
+            motion[r, column, 0] = 2 * NEIGHBOUR_STEPS[r % 4][column % 3]
+            motion[r, column, 1] = 2 * (r % 2)
+    return motion
+
+
 # ============================================================================
 # Cases
 # ============================================================================
@@ -139,6 +164,10 @@ CASES = {
                        motion=uniform((6, 0)), second=(-5, 0)),
     "still":      dict(width=128,  height=16, lam=2, bonus=64,  no_ref=0, seed=16,
                        motion=uniform((0, 0))),
+    "ties":       dict(width=256,  height=48, lam=2, bonus=64,  no_ref=0, seed=17,
+                       motion=uniform((32, 0)), stripes=64, reference_noise=0.0),
+    "neighbours": dict(width=384,  height=96, lam=2, bonus=60000, no_ref=0, seed=78,
+                       motion=neighbour_steps, row_noise=(0.5, 2.0)),
 }
 
 
@@ -150,10 +179,19 @@ def make_case(name):
     rows = height // 16
     columns = width // 16
 
-    luma = scene(rng, width, height, spec.get("scale", 1.0))
-    ref, ref_l0, ref_l2 = reference_frame(rng, luma, width, height)
+    if "stripes" in spec:
+        luma = stripes(width, height, spec["stripes"])
+    else:
+        luma = scene(rng, width, height, spec.get("scale", 1.0))
+    ref, ref_l0, ref_l2 = reference_frame(rng, luma, width, height,
+                                          spec.get("reference_noise", 0.5))
     motion = spec["motion"](rng, rows, columns)
-    cur = capture(rng, view(luma, width, height, motion), 1.0)
+
+    # Sensor noise by block row, even rows first
+    noise_scale = 1.0
+    if "row_noise" in spec:
+        noise_scale = np.repeat(np.resize(spec["row_noise"], rows), 16)[:, None]
+    cur = capture(rng, view(luma, width, height, motion), noise_scale)
     if spec.get("current_high_bits"):
         cur |= rng.integers(0, 16, size=cur.shape) << 12
 

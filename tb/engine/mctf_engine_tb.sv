@@ -692,6 +692,75 @@ module mctf_engine_tb;
     end
   endtask
 
+  // A no_ref frame of 130 block rows, made here rather than read from files, so that
+  // the current-block fetch reaches lines 2048 and above.
+  localparam int TALL_ROWS = 130;
+
+  function automatic void tall_case();
+    case_name      = "tall";
+    blocks_per_row = 1;
+    block_rows     = TALL_ROWS;
+    width          = 128;
+    height         = 16 * TALL_ROWS;
+    lambda         = 0;
+    bonus          = 0;
+    no_ref         = 1;
+    case_lanes     = 16;
+    case_frames    = 1;
+    for (int k = 0; k < 64; k++) begin
+      noise_table[k] = 16'(7 * k + 1);
+    end
+
+    cur_frame1    = new[width * height];
+    ref_full      = new[width * height];
+    ref_l0        = new[width * height / 4];
+    ref_l2        = new[width * height / 64];
+    out_frame1    = new[width * height];
+    out_frame1_l0 = new[width * height / 4];
+    out_frame1_l2 = new[width * height / 64];
+    vectors       = new[width * height / 256];
+
+    // Current pixels, with bits [15:12] that must be ignored
+    for (int y = 0; y < height; y++) begin
+      for (int x = 0; x < width; x++) begin
+        cur_frame1[y * width + x] = 16'((x * 1103 + y * 2473 + ((x * y) >> 3)) ^ (y << 5));
+        out_frame1[y * width + x] = {4'd1, cur_frame1[y * width + x][11:0]};
+      end
+    end
+
+    // Output pyramid
+    for (int y = 0; y < height / 2; y++) begin
+      for (int x = 0; x < width / 2; x++) begin
+        out_frame1_l0[y * width / 2 + x] = 16'((int'(out_frame1[2 * y * width + 2 * x][11:0])
+                                               + int'(out_frame1[(2 * y + 1) * width + 2 * x + 1][11:0]) + 1) >> 1);
+      end
+    end
+    for (int y = 0; y < height / 8; y++) begin
+      for (int x = 0; x < width / 8; x++) begin
+        int level1 [4];
+
+        for (int j = 0; j < 4; j++) begin
+          int x1;
+          int y1;
+
+          x1 = 2 * x + j % 2;
+          y1 = 2 * y + j / 2;
+          level1[j] = (int'(out_frame1_l0[2 * y1 * width / 2 + 2 * x1]) + int'(out_frame1_l0[2 * y1 * width / 2 + 2 * x1 + 1])
+                       + int'(out_frame1_l0[(2 * y1 + 1) * width / 2 + 2 * x1]) + int'(out_frame1_l0[(2 * y1 + 1) * width / 2 + 2 * x1 + 1]) + 2) >> 2;
+        end
+        out_frame1_l2[y * width / 8 + x] = 16'((level1[0] + level1[1] + level1[2] + level1[3] + 2) >> 2);
+      end
+    end
+    $display("BENCH case tall: %0d x %0d pixels, no_ref, made by the bench", width, height);
+  endfunction
+
+  task automatic test_noref();
+    test_stripes("noref", 6, -1);
+    tall_case();
+    memory_build();
+    run_frame(1, 3, "tall no_ref stripe 3");
+  endtask
+
   task automatic test_still();
     load_case("still");
     memory_build();
@@ -761,9 +830,15 @@ module mctf_engine_tb;
 
     case (test_name)
       "workload":     test_workload();
-      "pan":          test_stripes("pan", 3, 0);
-      "edges":        test_stripes("edges", 0, 7);
-      "noref":        test_stripes("noref", 6, -1);
+      "pan": begin
+        test_stripes("pan", 3, 0);
+        test_stripes("ties", 2, 5);
+      end
+      "edges": begin
+        test_stripes("edges", 0, 7);
+        test_stripes("neighbours", 3, 5);
+      end
+      "noref":        test_noref();
       "two_frames":   test_two_frames();
       "landing":      test_landing();
       "backpressure": test_backpressure();

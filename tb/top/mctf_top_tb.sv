@@ -1002,6 +1002,17 @@ module mctf_top_tb;
     frame_roles(1);
     start_frame();
     finish_frame("new table", 0, frame_limit());
+
+    // Every entry reads back alone, as written and then inverted, so each bit is seen at 1
+    for (int k = 0; k < 64; k++) begin
+      apb_expect(REG_NOISE + 12'(4 * k), 32'(noise_table[k]), 32'hFFFF_FFFF, $sformatf("NOISE[%0d] read back", k));
+    end
+    for (int k = 0; k < 64; k++) begin
+      apb_write(REG_NOISE + 12'(4 * k), {16'd0, ~noise_table[k]});
+    end
+    for (int k = 0; k < 64; k++) begin
+      apb_expect(REG_NOISE + 12'(4 * k), {16'd0, ~noise_table[k]}, 32'hFFFF_FFFF, $sformatf("NOISE[%0d] read back inverted", k));
+    end
   endtask
 
   // Status per entry: 0 either table, 1 old only, 2 new only, 3 neither.
@@ -1267,8 +1278,14 @@ module mctf_top_tb;
 
     case (test_name)
       "workload":   test_workload();
-      "pan":        test_single("pan");
-      "edges":      test_single("edges");
+      "pan": begin
+        test_single("pan");
+        test_single("ties");
+      end
+      "edges": begin
+        test_single("edges");
+        test_single("neighbours");
+      end
       "noref":      test_single("noref");
       "two_frames": test_two_frames();
       "rst_clk":    test_rst_clk();
