@@ -41,9 +41,11 @@ commit of that run. Runs are described in `runs/`.
 ## What is closed and what is open
 
 Closed: the specification and interface documents, the reference model and its cases, the
-full-size RTL of both levels, self-checking benches of both levels (all runs pass), mutants at both levels (engine 29 of 30 and 19 of 20 caught, top 28 of 30 and 18 of 20), the engine's placed timing at the slow corner, the flow of both levels
-through placement on a designed floorplan, the floorplan and scan check, and the early
-sign-off runs of both levels.
+full-size RTL of both levels, self-checking benches of both levels (all runs pass), mutants at
+both levels (engine 29 of 30 and 19 of 20 caught, top 28 of 30 and 18 of 20, runs surv-engine
+and surv-top), the engine's placed timing at the slow corner, the flow of both levels through
+placement on a designed floorplan, the floorplan and scan check, and the early sign-off runs
+of both levels.
 
 Open:
 
