@@ -23,8 +23,8 @@ commit of that run. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | CI trial of 8627cf4 (bench, mctf_engine) |
-| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,869, 128 reads outstanding at peak | CI trial of 8627cf4 (bench, mctf_top) |
+| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | CI trial of c76c8a8 (bench, mctf_engine) |
+| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,869, 128 reads outstanding at peak | CI trial of c76c8a8 (bench, mctf_top) |
 | Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 44,979 after synthesis, 44,094 placed | engine, 247fa7e |
 | Engine setup slack at SS after placement | at least -45 ps at this stage, 0 at sign-off | +23.6 ps, TNS 0 | engine, 247fa7e |
 | Engine hold after placement (ideal clocks) | 0 at sign-off | 42 endpoints, before the tree and hold repair | engine, 247fa7e |
@@ -34,7 +34,7 @@ commit of that run. Runs are described in `runs/`.
 | Top own cells | plan 15,000 (locked ceiling 30,000) | about 15,600 mapped by Yosys; 21,144 in an earlier flow trial | top RTL trial (estimate) |
 | Top utilization in its regions | 58% | 58.1% (estimate on trial engine views) | top trial16 |
 | Outline | 1.2:1, fixed at RTL freeze | trial 471.16 x 564.96 um for 108 um engines; not frozen | top trial16 |
-| Corners, clocks, uncertainty, I/O budgets | specification section 9 | constrained; early sign-off runs of both levels pass | CI trial of 8627cf4 |
+| Corners, clocks, uncertainty, I/O budgets | specification section 9 | constrained; early sign-off runs of both levels pass | CI trial of c76c8a8 |
 | Static IR at 1.25x peak | at most 3% per rail | not measured | none |
 | Timing after routing, DRC, LVS, antennas, power | clean | not run | none |
 
@@ -72,7 +72,9 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make signoff` | every level to GDS and a full `signoff run` of each |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. `make ci` took 33 minutes
+from a clean clone of c76c8a8 on 15 cores, most of it in the top's mutants and the engine's
+synthesis and placement.
 
 ## Layout
 
