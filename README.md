@@ -87,6 +87,6 @@ synthesis and placement.
 | `constraints/` | SDC by level and mode |
 | `flow/` | ORFS configuration and hooks by level |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and flow utilities |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and run records |
