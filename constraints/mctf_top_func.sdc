@@ -39,11 +39,13 @@ source constraints/mctf_top.sdc
 # rst_n and presetn are asserted asynchronously and reach only the
 # asynchronous pins of their two-stage reset synchronisers in this mode. Each
 # is bounded to one period of its own clock, and its removal check is dropped
-# because the synchroniser absorbs a release in any phase.
-set_input_delay {*}$clk_arrival  -max 0 [get_ports rst_n]
-set_input_delay {*}$clk_arrival  -min 0 [get_ports rst_n]
-set_input_delay {*}$pclk_arrival -max 0 [get_ports presetn]
-set_input_delay {*}$pclk_arrival -min 0 [get_ports presetn]
+# because the synchroniser absorbs a release in any phase. Their input delay
+# is taken from the clock edge, not from the mean arrival, because the bound
+# ignores clock latency and would otherwise lose the whole tree's latency.
+set_input_delay -clock clk  -max 0 [get_ports rst_n]
+set_input_delay -clock clk  -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 0 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n]   $clk_period
 set_false_path -hold                -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period

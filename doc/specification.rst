@@ -841,6 +841,45 @@ side acts on the level's rising edge, so a ``jtag_trst_n``, which lowers the lev
 run. A request made while the previous handshake is open waits for the echo to fall, and then
 gives a run of its own. Done and fail return to ``jtag_tck`` as levels.
 
+5.4 Clock distribution
+----------------------
+
+Each engine's tree is built from ``BUFx12_ASAP7_75t_L`` on M4 to M6. Its SRAM clock pins are
+joined to the nearest leaf of the register tree once the tree is built, so that the SRAMs see the
+registers' latency and not that of a separate macro tree. The engine's Liberty view gives the
+earliest and latest arrival at its registers as clock-tree paths of 343 and 458 ps at SS (211 and
+299 ps at FF).
+
+At the top, the ``clk`` pin at the south edge feeds one trunk of buffers to the centre of the
+eight engine clock pins in the spine. From there one branch serves the engines, with a buffer for
+each engine column and one beside each pin, and the top's own register tree hangs from the same
+point, so that the trunk is common to both sides of every path between an engine and the top.
+The register tree is delayed until its mean arrival equals the engines' pin arrival plus their
+insertion delay, which is taken as the midpoint of the view's two clock-tree paths (400 ps at
+SS). Each engine pin is then delayed to the same target within one buffer's delay (about 20 ps).
+Branches of the register tree whose registers come more than 15 ps after the mean, behind clock
+gates or on late leaves, are moved to an earlier net of the tree. The following table gives the
+result after the tree in run top-branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, placement parasitics)
+     - Value
+   * - Mean arrival at the top's ``clk`` registers
+     - 885 ps
+   * - Engine clock pins
+     - 479 to 497 ps
+   * - Target at the engine pins
+     - 484 ps
+   * - Clock gates and leaf buffers moved up the tree
+     - 18 of 157
+
+The latency is set by distance. An engine pin lies up to 570 um of wire from the ``clk`` pin, so
+its branch takes about 480 ps, and with the engines' 400 ps the top's registers must sit near
+880 ps. At 5% derate early and late, a path whose two ends share only the trunk loses about
+70 ps to the derates, which is the largest cost of the tree at the AXI ports.
+
 6 Test
 ======
 

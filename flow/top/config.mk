@@ -140,9 +140,23 @@ export GPL_TIMING_DRIVEN = 0
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# The tree is estimated on its routing layer, not the platform's clock wire
-export PRE_CTS_TCL      = $(PROJECT_ROOT)/flow/common/pre_cts.tcl
+# The tree is estimated on its routing layer, not the platform's clock wire.
+# The engines' clock pins leave the net before the tree and get a branch of
+# their own after it.
+export PRE_CTS_TCL      = $(PROJECT_ROOT)/flow/top/pre_cts.tcl
 export CLOCK_WIRE_LAYER = M5
+
+# Engine clock branch: buffers at most 80 um apart on M5, a leaf 4 um into
+# the spine from each pin, and delay added in steps of about 20 ps
+export ENGINE_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
+export ENGINE_CLOCK_SPACING     = 80
+export ENGINE_CLOCK_LEAF_OFFSET = 4
+export ENGINE_CLOCK_STEP        = 20
+
+# Branches whose registers come more than 15 ps after the mean move up the
+# tree, to a net at most 120 um away
+export GATED_CLOCK_TOLERANCE = 15
+export GATED_CLOCK_REACH     = 120
 
 # The tree's nets get no non-default rule. With the builder's double-spaced
 # nets, global routing stopped at once on one gcell edge beside the
@@ -165,6 +179,11 @@ export HOLD_SLACK_MARGIN      = 10
 # walks all 41,000 nets and had not finished after 26 minutes in a trial.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/common/pre_global_route.tcl
+
+# Detailed routing stops after 24 iterations. The top's earlier run took
+# over two hours to reach iteration 14 in one crowded square of the spine,
+# and what is left at the cap is reported as violations.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -3,10 +3,27 @@
 # ============================================================================
 
 # The SDC measures the mean clock arrival at the registers once the tree is
-# built, so it is read again before timing is repaired
+# built, so it is read before the engines' branch is balanced and again
+# before timing is repaired
 set ::clock_tree_built 1
 read_sdc $::env(MCTF_SDC)
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Engine branch and late branches
+# ----------------------------------------------------------------------------
+
+set hook_folder [file dirname [file normalize [info script]]]
+source $hook_folder/engine_clock.tcl
+source $hook_folder/gated_clock_balance.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(MCTF_SDC)
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 
 # The worst tenth of the failing endpoints is repaired here. A full pass over
 # the crossings of the spine took longer than the rest of the stage.
