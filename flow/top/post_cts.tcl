@@ -29,9 +29,8 @@ estimate_parasitics -placement
 # the crossings of the spine took longer than the rest of the stage.
 repair_timing_helper -setup -repair_tns 10
 
-# The gated branches of the top's tree and the engines' insertion delay
-# leave more hold misses than the flow's buffer limit covers. Repair stops
-# at that limit with an error, and the run goes on with what it inserted.
+# Hold repair can stop at the flow's buffer limit with an error (RSZ-0060),
+# as it did on the stock tree. The run then goes on with what it inserted.
 if {[catch {repair_timing_helper -hold} message]} {
   utl::warn FLW 962 "hold repair stopped: $message"
 }
