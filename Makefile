@@ -31,9 +31,10 @@ ENGINE_VIEW_INPUTS      = flow/engine/abstract.tcl
 
 TOP_SYNTH_INPUTS     = rtl/lib rtl/engine rtl/top constraints flow/top/config.mk
 TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS)
-TOP_CTS_INPUTS       = $(ENGINE_CTS_INPUTS)
-TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/layer_rc.tcl
+TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS) flow/top/pre_resize.tcl flow/top/post_resize.tcl
+TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl flow/top/pre_cts.tcl \
+                       flow/top/post_cts.tcl flow/top/engine_clock.tcl flow/top/gated_clock_balance.tcl
+TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/layer_rc.tcl flow/top/net_names.tcl
 
 .PHONY: all ci bench model cases signoff handoff clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
@@ -130,6 +131,7 @@ top-cts: top-place
 top-route: top-cts
 	$(STAGE) top-route $(TOP_RESULTS)/5_route.odb "build/stamps/top-cts.sha256 $(TOP_ROUTE_INPUTS)" \
 	  $(ORFS_TOP) do-route
+	ROUTED_ODB=$(TOP_RESULTS)/5_route.odb openroad -no_init -exit flow/top/net_names.tcl
 
 top-finish: engine-finish top-route
 	$(STAGE) top-finish $(TOP_RESULTS)/6_final.gds "build/stamps/top-route.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \

@@ -19,7 +19,8 @@ proc engine_clock_buffer {name x y input_net} {
   $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set output_net [odb::dbNet_create $block $name]
+  # A net named like an instance reads in SPEF as that instance's pin
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm Y] connect $output_net
   return $output_net
@@ -160,7 +161,7 @@ while {$register_arrival - $engine_insertion < $latest_engine - $::env(ENGINE_CL
     }
   }
   insert_buffer -buffer_cell $::env(ENGINE_CLOCK_BUFFER) -load_pins $loads -location [list $root_x $root_y] \
-    -buffer_name register_clock_delay_$stage -net_name register_clock_delay_$stage
+    -buffer_name register_clock_delay_$stage -net_name register_clock_delay_net_$stage
   estimate_parasitics -placement
   set register_arrival [mean_clock_arrival clk slow]
   incr stage
@@ -174,7 +175,7 @@ dict for {engine location} $engine_pins {
   set stage 0
   while {[engine_pin_arrival $engine] < $target - $::env(ENGINE_CLOCK_STEP) / 2 && $stage < 20} {
     insert_buffer -buffer_cell $::env(ENGINE_CLOCK_BUFFER) -load_pins [get_pins $engine/clk] \
-      -location [list $x $y] -buffer_name ${engine}_clock_delay_$stage -net_name ${engine}_clock_delay_$stage
+      -location [list $x $y] -buffer_name ${engine}_clock_delay_$stage -net_name ${engine}_clock_delay_net_$stage
     estimate_parasitics -placement
     incr stage
   }
