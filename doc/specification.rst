@@ -1181,14 +1181,16 @@ engine's SRAMs draw 2 x 3 + 5 x 2 = 16 mW and the die's 128 mW. Peak activity is
 workload run, with every engine at full search range. One engine grid must meet its limit in all
 eight placements, including the two beside the keep-out, and it stays as sized through routing.
 The engine draws 48.5 mW on the sustained workload at TT and drops 0.32% (2.2 mV) from its pins
-in run engine-route. The top's drop from the bumps has not been measured.
+in run engine-route. From the bumps, the top drops 2.31% on VDD and 9.06% on VSS in run
+top-branch, over its 1.8% share.
 
 9 Sign-off targets
 ==================
 
 The following table gives the targets that every level is signed off against, with the state of
 each. The engine has been routed and signed off once in full (SIGNOFF OPEN, run engine-route).
-The top has reached global routing (run top), so no top target has been met at sign-off.
+The top has been routed and signed off once in full (run top-branch), with the misses listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1199,10 +1201,11 @@ The top has reached global routing (run top), so no top target has been met at s
    * - Timing corners
      - Setup and hold at SS 0.63 V 100 C, hold also at FF 0.77 V 0 C, 5% OCV early and late
      - Engine, extracted: setup -6.7 ps at SS on four SRAM write-data pins, hold +5.9 ps at FF
-       (run engine-route). Top after its tree: setup -184.8 ps, hold -51.1 ps (run top)
+       (run engine-route). Top, extracted: setup -318.7 ps at SS, hold -74.5 ps at FF (run
+       top-branch)
    * - Power and IR corner
      - TT 0.70 V
-     - Engine 48.5 mW on the sustained workload (run engine-route); top not measured
+     - Engine 48.5 mW on the sustained workload (run engine-route); top TOPPOWER (run top-branch)
    * - Clocks
      - As in section 5.1
      - Constrained
@@ -1214,7 +1217,7 @@ The top has reached global routing (run top), so no top target has been met at s
      - Constrained
    * - Port budgets
      - Section 9.1
-     - Engine's port skew 36 ps at SS (run engine-route); top not timed after routing
+     - Engine's port skew 36 ps at SS (run engine-route); top 135 ps at SS (run top-branch)
    * - Modes
      - ``func`` and ``shift``, full scan and clock gating throughout
      - Both modes constrained. The shift simulation passes through all 18 chains (section 6.1)
@@ -1223,7 +1226,7 @@ The top has reached global routing (run top), so no top target has been met at s
      - Engine 11.9% SLVT after routing (floorplan check on run engine-route)
    * - Static IR
      - 3% per rail at 1.25 times peak, 0.6% engine and 1.8% top at workload power
-     - Engine 0.32% (run engine-route); top not measured
+     - Engine 0.32% (run engine-route); top 2.31% VDD, 9.06% VSS (run top-branch)
    * - Utilization
      - 53% in the engines, 58% for the top's logic
      - Sections 7.1 and 7.2
@@ -1232,7 +1235,7 @@ The top has reached global routing (run top), so no top target has been met at s
      - 11 um
    * - Routing layers
      - Engine M1 to M6, top M1 to M7, M8 and M9 power only
-     - Engine routed on M2 to M6 (run engine-route); top global-routed on M2 to M7 (run top)
+     - Engine routed on M2 to M6 (run engine-route); top routed on M2 to M7 (run top-branch)
    * - Cells
      - Engine at most 48,000, top's own logic at most 30,000
      - Section 1.2
@@ -1241,7 +1244,7 @@ The top has reached global routing (run top), so no top target has been met at s
      - Section 4.3
    * - DRC, LVS, antennas
      - No class of error beyond a stock block's
-     - Engine clean (run engine-route; ASAP7 has no antenna rules); top not routed
+     - Engine clean (run engine-route; ASAP7 has no antenna rules); top TOPDRC (run top-branch)
    * - Outline
      - Rectangle, height to width 1.2
      - 471.16 x 564.96 um, fixed at RTL freeze (section 7.2)

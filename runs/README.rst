@@ -112,3 +112,14 @@ produce the figure.
      - 39,559
      - 6,291
      - 09_top_clock_tree_route.rst
+   * - top-branch
+     - mctf_top of commit 730c2d3, placement of run top
+     - GDS
+     - -193.5 (global route, estimate)
+     - -5.9
+     - +10.0 after repair (7,542 hold buffers)
+     - 0
+     - 0 (router, iteration 13)
+     - CELLS
+     - AREA
+     - 10_top_engine_branch.rst

@@ -9,22 +9,22 @@ hardened `mctf_engine` partitions, one per vertical stripe, a 256-bit AXI4 read 
 128-bit AXI4 write master, the block-row dispatcher, the noise-model table, an APB register
 file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Engine after detailed routing, run engine-route](runs/engine_route.png)
+![Top after detailed routing, run top-branch](runs/top_route.png)
 
-The design is **not signed off**. The engine has been routed to GDS, with its abstract and
-timing views, and run through the full `signoff` command, which gives SIGNOFF OPEN with five
-items open (commit 801f2a9). The top has been taken through its clock tree and global routing
-without overflow on the routed engine's views, but its detailed routing had not converged (152
-violations in one spot of the spine) when this was written, so the top has no GDS and no full
-sign-off run yet. RTL freeze is declared with the RTL of commit 0a8f036, and the outline is
-fixed at 471.16 x 564.96 um (`doc/specification.rst`, sections 7.2 and 9.2).
+The design is **not signed off**. Both levels are routed to GDS and have been run through the
+full `signoff` command. The engine gives SIGNOFF OPEN with five items open (runs/07, commit
+801f2a9). The top, routed with no violation on a clock tree that balances the engines'
+insertion delay (runs/10, commit 730c2d3), has its first full run with setup, hold, slew, port
+skew and IR drop open, and flat timing across both levels fails at both corners. RTL freeze is
+declared with the RTL of commit 0a8f036, and the outline is fixed at 471.16 x 564.96 um
+(`doc/specification.rst`, sections 7.2 and 9.2).
 
 ## Targets and results
 
 The following table gives each target with its measured figure and the run that gave it. The
-engine's sign-off figures are from its third full run (runs/07, commit 801f2a9, recorded in
-`runs/signoff.csv`), the top's from run top at global routing (runs/09, commit 53acc62). Runs
-are described in `runs/`.
+engine's sign-off figures are from its third full run (runs/07, commit 801f2a9), the top's from
+its first full run on run top-branch (runs/10, flow of commit 730c2d3), both recorded in
+`runs/signoff.csv`. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,13 +40,16 @@ are described in `runs/`.
 | Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | 0.32% (2.2 mV), 48.5 mW | engine sign-off |
 | Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (28,626 markers of the stock class), LVS clean, 0 router violations | engine sign-off |
 | Engine scan | two chains, one clock | 3,170 + 3,170 flops, shift simulation passes on the final netlist | scan-sim-engine |
-| Top own cells | plan 15,000 (locked ceiling 30,000) | 21,837 after synthesis, 39,559 after the tree and 9,352 hold buffers | run top |
-| Top setup at SS after the tree (placement parasitics) | 0 | -184.8 ps at `u_engine4/rst_n`, 41 endpoints, TNS -1.6 ns | run top |
-| Top hold after repair | 0 | -51.1 ps, TNS -18.7 ns (repair stopped at the buffer limit) | run top |
-| Top global-route overflow, detailed-route violations | 0, 0 | 0, 152 after iteration 13 (not finished) | run top |
-| Top scan | two own chains and the engines' 16 | 18 chains, 56,192 flops, shift simulation passes on the global-routed netlist | scan-sim-top |
-| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`), on the global-routed netlist | four-state |
-| Flat timing, static IR at the top, top DRC and LVS | specification section 9 | not run: no final top netlist yet | none |
+| Top own cells | plan 15,000 (locked ceiling 30,000) | 21,837 after synthesis, TOPCELLS after the tree, 7,542 hold buffers and routing | top sign-off |
+| Top setup, SS / TT / FF, extracted, engines as views | 0 | -318.7 ps at SS from `scan_in[7]` into `u_engine3`, 608 endpoints, TNS -37.3 ns (open) | top sign-off |
+| Top hold, FF, extracted | 0 | -74.5 ps from engine outputs into the read master's generators, 704 endpoints (open) | top sign-off |
+| Top clock latency and port skew (SS) | port registers within 45 ps of the mean | 990 ps mean, AXI read-data registers 135 ps late (open) | top sign-off |
+| Top slew | 320 ps | 1.65 ns on wires across the lower engine row, 1,260 pins (open) | top sign-off |
+| Top static IR at workload power | 1.8% | VDD 2.31%, VSS 9.06% (open) | top sign-off |
+| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations after 13 iterations; DRC TOPDRC; LVS clean (metal traced to pins) | run top-branch, top sign-off |
+| Top scan | two own chains and the engines' 16 | 18 chains, 56,192 flops, shift simulation passes on the final netlist | scan-sim-top on run top-branch |
+| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`), on the final netlist | four-state on run top-branch |
+| Flat timing, top and eight engines, extracted | 0 | func SS setup -220.5 ps, func FF hold -176.8 ps, shift hold -294.0 ps at SS and -248.9 ps at FF (open) | flat-timing on run top-branch |
 | Outline | 1.2:1, fixed at RTL freeze | 471.16 x 564.96 um, core 469 x 562.8 um, channels 11 um | fixed (specification, section 7.2) |
 | Coverage, lines and branches | 90% each | engine 99.8% / 99.3%, top 99.7% / 99.3% | CI trial of 801f2a9 |
 | Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 19/20, top 28/30 and 18/20 | CI trial of 801f2a9 |
@@ -57,7 +60,9 @@ Closed: the specification and interface documents, the reference model and its c
 full-size RTL of both levels (frozen), self-checking benches of both levels (all runs pass),
 coverage and mutants at both levels in CI, the engine routed to GDS with its abstract and
 timing views, the engine's DRC, LVS, IR drop, power, gate-level bench runs and equivalence, the
-scan shift simulation of the engine, and the early sign-off runs and floorplan check in CI.
+top routed to GDS with no router violation, the top's LVS, equivalence, gate-level bench runs,
+structure and crossings, the scan shift and four-state simulations on both final netlists, and
+the early sign-off runs and floorplan check in CI.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -70,14 +75,18 @@ Open (each stands in `signoff/pending` with its figure):
   random comparison, with 204 RTL registers left without a partner, while equivalence between
   the synthesised and final netlists and all 20 gate-level bench runs pass. The cause has not
   been found.
-- Top: detailed routing, GDS, the full `signoff` run, flat timing and the top's IR drop. The
-  top's clock tree is 1 ns deep, its register branches are delayed to match the engines'
-  insertion delay and spread over 170 ps, and the 9,352 hold buffers that followed crowd one
-  20 um square of the spine where the router has not converged (runs/09). The tree is the next
-  work.
-- Top: setup misses on the engines' reset and `row_ready` paths (the engine's `row_ready` is
-  combinational from `rst_n`), and hold at the AXI read-data registers against the mean clock
-  arrival.
+- Top timing. The engines reach their clock pins at about 480 ps through up to 570 um of wire,
+  so the top's registers sit near 900 ps to meet the engines' 400 ps of insertion delay, and the
+  5% derates on that tree cost about 70 ps on every port path (specification, section 5.4).
+  Setup misses by 318.7 ps from the scan inputs into the engines in `func` (the flow drops setup
+  from `scan_in`), hold at FF by 74.5 ps on engine outputs, and the AXI read-data registers
+  stand 135 ps after the mean clock arrival. Flat timing fails in both modes at both corners.
+- Top slew: 1,260 pins over at SS on wires from the spine to the south strip, which were held
+  unbuffered through placement repair and are not repaired after the tree. The top's 16 engine
+  `scan_out` ports are unconstrained, because the engine view gives its `scan_out` pins no arc,
+  and `scan_out[16]` and `scan_out[17]` have no port buffer.
+- Top IR drop: VDD 2.31% and VSS 9.06% against 1.8%, the VSS worst at the lower engine row's
+  edge. The grid there has not been studied.
 - The four-state check judges `axi_wlast` only while `axi_wvalid` is not 0, because it travels
   with the write data, which has no reset, and AXI reads it only with WVALID.
 - Cell counts: the engine is 1.9 times its planned 24,000 cells at the smallest lane count
