@@ -1205,7 +1205,7 @@ below.
        top-branch)
    * - Power and IR corner
      - TT 0.70 V
-     - Engine 48.5 mW on the sustained workload (run engine-route); top TOPPOWER (run top-branch)
+     - Engine 48.5 mW on the sustained workload (run engine-route); top 399 mW, the engines counted at 48.5 mW each (run top-branch)
    * - Clocks
      - As in section 5.1
      - Constrained
@@ -1244,7 +1244,7 @@ below.
      - Section 4.3
    * - DRC, LVS, antennas
      - No class of error beyond a stock block's
-     - Engine clean (run engine-route; ASAP7 has no antenna rules); top TOPDRC (run top-branch)
+     - Engine clean (run engine-route; ASAP7 has no antenna rules); top clean in the 548 of 2,736 windows that the check draws (run top-branch)
    * - Outline
      - Rectangle, height to width 1.2
      - 471.16 x 564.96 um, fixed at RTL freeze (section 7.2)

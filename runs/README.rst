@@ -120,6 +120,6 @@ produce the figure.
      - +10.0 after repair (7,542 hold buffers)
      - 0
      - 0 (router, iteration 13)
-     - CELLS
-     - AREA
+     - 37,646
+     - 6,131
      - 10_top_engine_branch.rst

@@ -40,13 +40,13 @@ its first full run on run top-branch (runs/10, flow of commit 730c2d3), both rec
 | Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | 0.32% (2.2 mV), 48.5 mW | engine sign-off |
 | Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (28,626 markers of the stock class), LVS clean, 0 router violations | engine sign-off |
 | Engine scan | two chains, one clock | 3,170 + 3,170 flops, shift simulation passes on the final netlist | scan-sim-engine |
-| Top own cells | plan 15,000 (locked ceiling 30,000) | 21,837 after synthesis, TOPCELLS after the tree, 7,542 hold buffers and routing | top sign-off |
+| Top own cells | plan 15,000 (locked ceiling 30,000) | 21,837 after synthesis, 37,646 after the tree, 7,542 hold buffers and routing (taps and fill left out) | top sign-off |
 | Top setup, SS / TT / FF, extracted, engines as views | 0 | -318.7 ps at SS from `scan_in[7]` into `u_engine3`, 608 endpoints, TNS -37.3 ns (open) | top sign-off |
 | Top hold, FF, extracted | 0 | -74.5 ps from engine outputs into the read master's generators, 704 endpoints (open) | top sign-off |
 | Top clock latency and port skew (SS) | port registers within 45 ps of the mean | 990 ps mean, AXI read-data registers 135 ps late (open) | top sign-off |
 | Top slew | 320 ps | 1.65 ns on wires across the lower engine row, 1,260 pins (open) | top sign-off |
-| Top static IR at workload power | 1.8% | VDD 2.31%, VSS 9.06% (open) | top sign-off |
-| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations after 13 iterations; DRC TOPDRC; LVS clean (metal traced to pins) | run top-branch, top sign-off |
+| Top static IR at workload power | 1.8% (top share of 3% at 1.25x peak) | VDD 2.31%, VSS 9.06% at 399 mW (open) | top sign-off |
+| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations after 13 iterations; DRC clean in the 548 of 2,736 windows that the check draws (476,182 markers of the stock classes); LVS clean (metal traced to pins) | run top-branch, top sign-off |
 | Top scan | two own chains and the engines' 16 | 18 chains, 56,192 flops, shift simulation passes on the final netlist | scan-sim-top on run top-branch |
 | Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`), on the final netlist | four-state on run top-branch |
 | Flat timing, top and eight engines, extracted | 0 | func SS setup -220.5 ps, func FF hold -176.8 ps, shift hold -294.0 ps at SS and -248.9 ps at FF (open) | flat-timing on run top-branch |
