@@ -29,7 +29,7 @@ its first full run on run top-branch (runs/10, flow of commit 730c2d3), both rec
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | engine sign-off (bench) |
-| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,869, 128 reads outstanding at peak | CI trial of 801f2a9 (bench, mctf_top) |
+| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,869, 128 reads outstanding at peak | CI trial of 12cf00b (bench, mctf_top) |
 | Engine cells, LANES = 16 | plan 24,000 (locked ceiling 48,000) | 44,972 after synthesis, 51,714 placed after the tree and hold repair | engine sign-off |
 | Engine setup at SS, 5% OCV, extracted | 0 | -6.7 ps on 4 SRAM write-data pins, TNS -15 ps (open) | engine sign-off |
 | Engine hold, FF / TT / SS | 0 | +5.9 / +14.9 / +25.2 ps | engine sign-off |
@@ -51,8 +51,8 @@ its first full run on run top-branch (runs/10, flow of commit 730c2d3), both rec
 | Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`), on the final netlist | four-state on run top-branch |
 | Flat timing, top and eight engines, extracted | 0 | func SS setup -220.5 ps, func FF hold -176.8 ps, shift hold -294.0 ps at SS and -248.9 ps at FF (open) | flat-timing on run top-branch |
 | Outline | 1.2:1, fixed at RTL freeze | 471.16 x 564.96 um, core 469 x 562.8 um, channels 11 um | fixed (specification, section 7.2) |
-| Coverage, lines and branches | 90% each | engine 99.8% / 99.3%, top 99.7% / 99.3% | CI trial of 801f2a9 |
-| Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 19/20, top 28/30 and 18/20 | CI trial of 801f2a9 |
+| Coverage, lines and branches | 90% each | engine 99.8% / 99.3%, top 99.7% / 99.3% | CI trial of 12cf00b |
+| Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 19/20, top 28/30 and 18/20 | CI trial of 12cf00b |
 
 ## What is closed and what is open
 
@@ -111,9 +111,9 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make flat-timing` | the top and the eight engines timed flat in `sta`, both modes, slow and fast corners |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
-Build results go to `build/`, which may be a link to a cache folder. `make ci` took 31
-minutes from a clean clone of 801f2a9 on 15 cores, most of it in the top's mutants and the
-engine's synthesis and placement.
+Build results go to `build/`, which may be a link to a cache folder. `make ci` took 33
+minutes from a clean clone of 12cf00b on 15 cores, beside a full sign-off run of the top,
+most of it in the top's mutants and the engine's synthesis and placement.
 
 ## Layout
 
