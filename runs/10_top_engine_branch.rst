@@ -132,7 +132,7 @@ Sign-off
 ========
 
 The first full ``signoff run`` of the top (``signoff/mctf_top.toml``) read the routed database
-and GDS of this run. Its own lines for the checks that failed:
+and GDS of this run and gave SIGNOFF FAIL. Its own lines for the checks that failed:
 
 .. code-block:: text
 
@@ -163,8 +163,9 @@ Structure and crossings failed for want of entries in the configuration, which t
 never been run through before. The 24 constant outputs and 8 unread inputs follow from the
 interface (aligned addresses, burst lengths, engine IDs, word-aligned APB), and the crossings
 are the synchronizers, resets and handshake-qualified data of section 5.3 of the specification.
-With ``[[allow]]`` and ``[[crossing]]`` entries added, a run of those two checks alone passes
-(``--only structure,crossings``, 7 of 7 and 10 of 10). The other misses stand in
+With ``[[allow]]`` and ``[[crossing]]`` entries added, a second full run on the same database
+passed both (7 of 7 and 10 of 10) and gave SIGNOFF OPEN, with 23 checks passed. Its figures are the ones in
+``runs/signoff.csv``, and its other misses equal the first run's. They stand in
 ``signoff/pending`` with their figures:
 
 - The slew misses are the wires from the spine to the south strip that ``pre_resize.tcl`` holds
@@ -178,6 +179,11 @@ With ``[[allow]]`` and ``[[crossing]]`` entries added, a run of those two checks
   engine's view.
 - The VSS drop of 9.06% sits at the upper edge of the lower engine row, beside the keep-out's
   column. The grid there has not been studied.
+
+Routing, LVS, equivalence, the gate-level bench runs, the grid and power checks pass. DRC
+passes in the 548 of the die's 2,736 windows that the check draws, with 476,182 markers in 19
+rule classes that stock blocks break too. The other 2,188 windows were not run. The top draws
+399 mW on the sustained workload, with each engine counted at the 48.5 mW of its own run.
 
 Flat timing (``make flat-timing``, ``scripts/flat_timing.tcl``) read the final netlists of the
 top and the engine with the sign-off parasitics of each, and fails in every session:

@@ -14,8 +14,9 @@ file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-sc
 The design is **not signed off**. Both levels are routed to GDS and have been run through the
 full `signoff` command. The engine gives SIGNOFF OPEN with five items open (runs/07, commit
 801f2a9). The top, routed with no violation on a clock tree that balances the engines'
-insertion delay (runs/10, commit 730c2d3), has its first full run with setup, hold, slew, port
-skew and IR drop open, and flat timing across both levels fails at both corners. RTL freeze is
+insertion delay (runs/10, flow of commit 730c2d3), gives SIGNOFF OPEN with setup, hold, slew,
+port skew, unconstrained scan outputs and IR drop open, and flat timing across both levels
+fails at both corners. RTL freeze is
 declared with the RTL of commit 0a8f036, and the outline is fixed at 471.16 x 564.96 um
 (`doc/specification.rst`, sections 7.2 and 9.2).
 
@@ -23,7 +24,7 @@ declared with the RTL of commit 0a8f036, and the outline is fixed at 471.16 x 56
 
 The following table gives each target with its measured figure and the run that gave it. The
 engine's sign-off figures are from its third full run (runs/07, commit 801f2a9), the top's from
-its first full run on run top-branch (runs/10, flow of commit 730c2d3), both recorded in
+its second full run on run top-branch (runs/10, flow of commit 730c2d3), both recorded in
 `runs/signoff.csv`. Runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
