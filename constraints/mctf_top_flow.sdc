@@ -22,13 +22,3 @@ set_multicycle_path -hold  9  -from [get_ports scan_en] -to [get_clocks clk]
 # check is dropped.
 set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $pclk_period
 set_false_path -hold                -from [get_ports scan_en] -to [get_clocks pclk]
-
-# ----------------------------------------------------------------------------
-# Scan inputs
-# ----------------------------------------------------------------------------
-
-# In functional mode scan_en is 0, so every path from a scan input ends at a
-# scan flop's deselected SI pin, and shift mode times these paths at the
-# tester's clock. Their setup check is dropped here so that repair does not
-# chase them across the die; hold stays for the shift paths.
-set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -50,3 +50,14 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n]   $clk_period
 set_false_path -hold                -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $pclk_period
 set_false_path -hold                -from [get_ports presetn]
+
+# ----------------------------------------------------------------------------
+# Scan inputs
+# ----------------------------------------------------------------------------
+
+# scan_en is 0 in this mode, so a path from a scan input ends only at a scan
+# flop's deselected SI pin, and shift mode times these paths at the tester's
+# clock. Their setup check is dropped. The top testbench changes scan_in on
+# every clk cycle, asserts that scan_en is 0 whenever it does, and checks
+# every output against the model on the final netlist. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}]

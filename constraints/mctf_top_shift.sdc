@@ -38,3 +38,12 @@ set_input_delay {*}$clk_arrival  -max $test_input_budget [get_ports rst_n]
 set_input_delay {*}$clk_arrival  -min 0                  [get_ports rst_n]
 set_input_delay {*}$pclk_arrival -max $test_input_budget [get_ports presetn]
 set_input_delay {*}$pclk_arrival -min 0                  [get_ports presetn]
+
+# The synchronisers' own reset pins lose their removal check, as in
+# functional mode, because their outputs are bypassed in this mode and a
+# release in any phase is absorbed. The bypassed presetn also reaches the
+# first stage of the synchroniser that carries the pclk reset state into clk,
+# so it is a crossing there. Its setup check stays as the bound.
+set_false_path -hold -from [get_ports rst_n]   -to [get_pins {u_clk_reset_sync.stage_*/RESETN}]
+set_false_path -hold -from [get_ports presetn] -to [get_pins {u_pclk_reset_sync.stage_*/RESETN}]
+set_false_path -hold -from [get_ports presetn] -to [get_clocks clk]

@@ -151,6 +151,7 @@ module mctf_top_tb;
   logic         jtag_tdi;
   logic         jtag_tdo;
   logic         scan_en;
+  logic [17:0]  scan_in;
   logic [17:0]  scan_out;
 
   mctf_top dut (
@@ -199,7 +200,7 @@ module mctf_top_tb;
     .jtag_tdo    (jtag_tdo),
     .scan_en     (scan_en),
     .test_mode   (1'b0),
-    .scan_in     (18'd0),
+    .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
@@ -267,6 +268,23 @@ module mctf_top_tb;
       end
     end
     scan_en_last = scan_en;
+  end
+
+  // The functional constraints drop setup from scan_in, which holds only while scan_en is 0 when
+  // scan_in changes. scan_in steps through an 18-bit LFSR on every falling clk edge, so the netlist
+  // runs also show that the deselected SI inputs never reach the design's state.
+  logic [17:0] scan_in_last;
+
+  always @(negedge clk) begin
+    scan_in <= {scan_in[16:0], scan_in[17] ^ scan_in[10]};
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && scan_in !== scan_in_last) begin
+      assert (scan_en === 1'b0)
+      else fail("scan_in", $sformatf("scan_in changed with scan_en %b", scan_en));
+    end
+    scan_in_last = scan_in;
   end
 
   // No APB transfer completes while pclk is in reset, once the reset has reached the slave.
@@ -1383,6 +1401,8 @@ module mctf_top_tb;
     jtag_tdi           = 1'b0;
     scan_en            = 1'b0;
     scan_en_last       = 1'b0;
+    scan_in            = 18'h2d5a5;
+    scan_in_last       = 18'h2d5a5;
     scan_en_cycles     = 0;
     enables            = CTRL_DONE_EN | CTRL_ABORT_EN | CTRL_ERROR_EN;
     retire_clear(1);
