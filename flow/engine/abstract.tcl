@@ -21,8 +21,8 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The model needs only the clock. The SDC's port driver is left out, because
 # write_timing_model would add the clock driver's delay to every arc.
+# test_mode is left free, so that the top sees the arcs to scan_out.
 create_clock -name clk -period 909 [get_ports clk]
-set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -123,5 +123,4 @@ foreach gate $gates {
   incr moved
 }
 
-estimate_parasitics -placement
 utl::info FLW 958 [format "%d of %d clock gates moved up the tree, register mean %.1f ps" $moved [llength $gates] $register_mean]
