@@ -42,7 +42,7 @@ TOP_ECO_INPUTS       = flow/top/eco.tcl flow/top/eco_route.tcl flow/top/gated_cl
 .PHONY: all ci bench model cases signoff handoff clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
 .PHONY: engine-cts engine-route engine-finish engine-views
-.PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-eco top-finish
+.PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-finish
 .PHONY: check-floorplan early
 
 all: ci
@@ -136,16 +136,21 @@ top-route: top-cts
 	  $(ORFS_TOP) do-route
 	ROUTED_ODB=$(TOP_RESULTS)/5_route.odb openroad -no_init -exit flow/top/net_names.tcl
 
-# Repairs on the routed database with extracted parasitics, written as the
-# routed result of its own flow variant
+top-finish: engine-finish top-route
+	$(STAGE) top-finish $(TOP_RESULTS)/6_final.gds "build/stamps/top-route.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
+	  $(ORFS_TOP) do-finish do-gds
+
+# Repairs on the routed database with extracted parasitics, placed and routed
+# again as the eco flow variant. Sign-off reads the base variant until this
+# one has been routed and judged.
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_ECO)/5_route.odb "build/stamps/top-route.sha256 $(TOP_ECO_INPUTS)" \
 	  sh -c 'mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc && \
 	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(TOP_RESULTS)/5_route.odb && \
 	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route'
 
-top-finish: engine-finish top-eco
-	$(STAGE) top-finish $(TOP_ECO)/6_final.gds "build/stamps/top-eco.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
+top-eco-finish: engine-finish top-eco
+	$(STAGE) top-eco-finish $(TOP_ECO)/6_final.gds "build/stamps/top-eco.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
 	  $(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
 
 # The bump feed points that the top's grid script writes, for sign-off
@@ -201,7 +206,7 @@ CHECK_THREADS ?= 3
 
 # The simulations also take an .odb, which they write out as a netlist first
 ENGINE_NETLIST    ?= $(ENGINE_RESULTS)/6_final.v
-TOP_NETLIST       ?= $(TOP_ECO)/6_final.v
+TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
 ENGINE_PARASITICS ?= build/signoff/mctf_engine/parasitics
 TOP_PARASITICS    ?= build/signoff/mctf_top/parasitics
 
