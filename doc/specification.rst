@@ -1182,7 +1182,9 @@ workload run, with every engine at full search range. One engine grid must meet 
 eight placements, including the two beside the keep-out, and it stays as sized through routing.
 The engine draws 48.5 mW on the sustained workload at TT and drops 0.32% (2.2 mV) from its pins
 in run engine-route. From the bumps, the top drops 2.31% on VDD and 9.06% on VSS in run
-top-branch, over its 1.8% share.
+top-branch, over its 1.8% share. The VSS miss comes from the first spine row's VSS rail, which
+lies 0.04 um outside the engines' 2 um grid halo and gets no via to M5 along the lower engine
+row.
 
 9 Sign-off targets
 ==================
@@ -1201,8 +1203,8 @@ below.
    * - Timing corners
      - Setup and hold at SS 0.63 V 100 C, hold also at FF 0.77 V 0 C, 5% OCV early and late
      - Engine, extracted: setup -6.7 ps at SS on four SRAM write-data pins, hold +5.9 ps at FF
-       (run engine-route). Top, extracted: setup -318.7 ps at SS, hold -74.5 ps at FF (run
-       top-branch)
+       (run engine-route). Top, extracted: setup -227.8 ps at SS on the read broadcast, hold
+       -74.5 ps at FF (run top-branch, timing checks with the constraints of commit 34a7b09)
    * - Power and IR corner
      - TT 0.70 V
      - Engine 48.5 mW on the sustained workload (run engine-route); top 399 mW, the engines counted at 48.5 mW each (run top-branch)
@@ -1324,17 +1326,25 @@ The following table gives every timing exception and its reason.
    * - ``scan_en`` to ``pclk`` registers, flow only
      - Maximum delay of one ``pclk`` period, no hold check
      - It is an asynchronous input to those registers
-   * - ``scan_in`` of the top, flow only
+   * - ``scan_in`` of the top in ``func``
      - No setup check
      - With ``scan_en`` at 0 every such path ends at a deselected SI pin, and ``shift`` times
-       them at 10 ns
+       them at 10 ns. The top testbench changes ``scan_in`` on every cycle and asserts that
+       ``scan_en`` is 0 whenever it does.
+   * - ``rst_n`` and ``presetn`` to their synchronizers' reset pins in ``shift``
+     - No removal check
+     - The synchronizers are bypassed in ``shift``, and they absorb a release in any phase
+   * - ``presetn`` to ``clk`` registers in ``shift``
+     - No hold check, setup kept as the bound
+     - The bypassed ``presetn`` reaches the first stage of the synchronizer that carries the
+       ``pclk`` reset state into ``clk``, so it is a crossing there
    * - SRAM macros
      - Cell delay derated by 10% early and late, setup and hold checks raised by 10%
      - The macros have a typical view only
 
 ``test_mode`` is held at 0 in ``func`` and at 1 in ``shift``. Sign-off holds ``scan_en`` at 0 in
 ``func`` and at 1 in ``shift``. The flow leaves ``scan_en`` free in its functional constraints, so
-that it also repairs hold on the shift paths, and the three exceptions marked "flow only" are
+that it also repairs hold on the shift paths, and the two exceptions marked "flow only" are
 read by the flow alone (the top's flow constraints), never by sign-off.
 
 9.2 RTL freeze

@@ -123,3 +123,47 @@ produce the figure.
      - 37,646
      - 6,131
      - 10_top_engine_branch.rst
+   * - top-branch, timing checks
+     - the routed top of run top-branch with the constraints and engine views of commit 34a7b09
+     - sign-off timing checks
+     - -227.8 (extracted)
+     - -34.9
+     - -74.5 at FF
+     - \-
+     - \-
+     - 37,646
+     - 6,131
+     - 11_top_eco.rst
+   * - top eco
+     - ECO stage of commit 70ca72c on the routed top of run top-branch
+     - repairs and legalization; global routing stopped
+     - -90.0 (ECO session, old wires)
+     - -0.6
+     - +10.0 (ECO session)
+     - not cleared after 20 of 30 extra iterations
+     - \-
+     - 4,581 buffers added
+     - \-
+     - 11_top_eco.rst
+   * - engine eco
+     - ECO trial on the routed engine of runs/07
+     - detailed routing stopped at 30% of iteration 0
+     - -6.7 before, +9.1 (pre-route estimate)
+     - \-
+     - \-
+     - \-
+     - 704,058 at 30% of iteration 0
+     - 19 cells changed
+     - \-
+     - 12_engine_eco_attempt.rst
+   * - top IR trials
+     - grid variants rebuilt on copies of the routed top of run top-branch
+     - static IR drop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13_top_ir_diagnosis.rst
