@@ -85,7 +85,31 @@ files:
      - pass
 
 Hold at FF (-74.5 ps), slew, clock slew, port skew and the two port buffers are unchanged,
-because they need changes to the layout.
+because they need changes to the layout. Flat timing (``make flat-timing``) read the same
+netlists and parasitics with the new constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before (runs/10)
+     - After
+   * - ``func`` slow, setup
+     - -220.5 ps, 1,802 endpoints
+     - -214.3 ps, 1,794 endpoints, TNS -90.2 ns
+   * - ``func`` fast, hold
+     - -176.8 ps, 996 endpoints
+     - -176.8 ps, 996 endpoints
+   * - ``shift`` slow, hold
+     - -294.0 ps
+     - -119.6 ps, 125 endpoints
+   * - ``shift`` fast, hold
+     - -248.9 ps
+     - -175.3 ps, 374 endpoints
+
+Every session still fails. In flat timing the engines' own registers count towards the mean
+clock arrival, so the AXI read-data inputs' hold (-176.8 ps at FF) is judged against a
+different reference than in sign-off, which reads the engines as views.
 
 ECO stage
 =========

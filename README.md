@@ -58,7 +58,7 @@ described in `runs/`.
 | Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations after 13 iterations; DRC clean in the 548 of 2,736 windows that the check draws (476,182 markers of the stock classes); LVS clean (metal traced to pins) | run top-branch, top sign-off |
 | Top scan | two own chains and the engines' 16 | 18 chains, 56,192 flops, shift simulation passes on the final netlist | scan-sim-top on run top-branch |
 | Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`), on the final netlist | four-state on run top-branch |
-| Flat timing, top and eight engines, extracted | 0 | func SS setup -214.3 ps and FF hold -176.8 ps with the new constraints; shift hold -294.0 ps at SS and -248.9 ps at FF before them (open) | flat-timing on run top-branch |
+| Flat timing, top and eight engines, extracted | 0 | func SS setup -214.3 ps, func FF hold -176.8 ps, shift hold -119.6 ps at SS and -175.3 ps at FF (open) | flat-timing on run top-branch with the constraints of 34a7b09 |
 | Outline | 1.2:1, fixed at RTL freeze | 471.16 x 564.96 um, core 469 x 562.8 um, channels 11 um | fixed (specification, section 7.2) |
 | Coverage, lines and branches | 90% each | engine 99.8% / 99.3%, top 99.7% / 99.3% | CI trial of 12cf00b |
 | Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 19/20, top 28/30 and 18/20 | CI trial of 12cf00b |
