@@ -166,10 +166,11 @@ routes. Four trials of this part failed or were stopped:
        extra iterations in 37 minutes. Stopped.
      - Every signal wire is removed, and the top is routed afresh.
    * - Routing afresh
-     - Global routing had reached 19 of its 30 extra iterations after 50 minutes, against 9 for
-       run top-branch, when this record was written. Detailed routing cannot end within this
-       run.
-     - Open
+     - Global routing had reached 26 of its 30 extra iterations after 90 minutes, against 9 in
+       under 8 minutes for run top-branch, and was stopped. The 4,581 buffers of the ECO, most
+       of them hold buffers in the crowded spine and the lower-row channels, keep it from
+       clearing the overflow.
+     - The same edits moved into the clock-tree stage (runs/14)
 
 Sign-off therefore still reads run top-branch, and ``make signoff`` finishes the base variant.
 ``make top-eco`` and ``make top-eco-finish`` build the eco variant. The repaired database

@@ -140,7 +140,7 @@ produce the figure.
      - -90.0 (ECO session, old wires)
      - -0.6
      - +10.0 (ECO session)
-     - not cleared after 20 of 30 extra iterations
+     - not cleared after 26 of 30 extra iterations (routing afresh)
      - \-
      - 4,581 buffers added
      - \-
@@ -167,3 +167,14 @@ produce the figure.
      - \-
      - \-
      - 13_top_ir_diagnosis.rst
+   * - v3
+     - mctf_top from synthesis with the grid of runs/13 and the ECO's edits in the tree hook
+     - global route, stopped with overflow left
+     - -417.6 (after the tree, estimate)
+     - -14.2
+     - +10.0 after repair (7,729 hold buffers)
+     - not cleared after 13 extra iterations
+     - \-
+     - \-
+     - \-
+     - 14_top_tree_stage_trial.rst

@@ -99,7 +99,8 @@ Open (each stands in `signoff/pending` with its figure):
   moves the late branches up the tree, buffers the slow clock pins and the two ports, and
   repairs slew, setup and hold on extracted parasitics. Its own session estimated setup at
   -90.0 ps and hold at +10.0 ps before routing, but routing the result has not completed
-  (runs/11), and nothing from it is signed off.
+  (runs/11), and nothing from it is signed off. The same edits made in the clock-tree stage of
+  a run from synthesis did not clear global-route overflow either (runs/14).
 - Top IR drop: VDD 2.31% and VSS 9.06% against 1.8%. The VSS miss is the first spine row's VSS
   rail, which gets no via to M5 along the lower engine row because it lies 0.04 um outside the
   engines' grid halo. On copies of the routed top, a 1.9 um halo with denser M8 and M9 straps
