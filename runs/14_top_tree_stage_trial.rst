@@ -44,8 +44,8 @@ estimate of that 400 um path is far off; it has not been traced. Hold repair nee
 buffers against 7,542 in run top-branch, so the delays and balance did not reduce it.
 
 Global routing did not clear its overflow as run top-branch did (9 extra iterations in under 8
-minutes). It needed more than 13 extra iterations, each slower than the last, which is the
-behavior of runs/11's reroute. The 695 repair buffers on the crossing wires are the likely
+minutes). It had started its 20th extra iteration after 48 minutes, each slower than the last,
+which is the behavior of runs/11's reroute. The 695 repair buffers on the crossing wires are the likely
 cause, because they stand in the channel below the clk region that ``pre_resize.tcl`` keeps
 them out of for this reason, but the congestion map was not read. The run was stopped when this
 record was written, and the changes were left out of the flow.

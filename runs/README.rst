@@ -173,7 +173,7 @@ produce the figure.
      - -417.6 (after the tree, estimate)
      - -14.2
      - +10.0 after repair (7,729 hold buffers)
-     - not cleared after 13 extra iterations
+     - not cleared after 20 extra iterations
      - \-
      - \-
      - \-
