@@ -61,3 +61,14 @@ set_false_path -hold                -from [get_ports presetn]
 # every clk cycle, asserts that scan_en is 0 whenever it does, and checks
 # every output against the model on the final netlist. Hold stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# ----------------------------------------------------------------------------
+# Engine scan outputs
+# ----------------------------------------------------------------------------
+
+# test_mode low holds every engine's scan outputs at 0, but the engine's
+# timing view keeps its arcs from clk to scan_out for shift mode, where
+# these paths are timed at the tester's clock. Their setup check is dropped
+# here. The top testbench asserts that scan_out is 0 whenever test_mode is
+# low. Hold stays.
+set_false_path -setup -through [get_pins {u_engine*/scan_out[*]}]
