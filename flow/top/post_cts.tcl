@@ -27,9 +27,9 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# The worst tenth of the failing endpoints is repaired here. A full pass over
-# the crossings of the spine took longer than the rest of the stage.
-repair_timing_helper -setup -repair_tns 10
+# Every failing endpoint is repaired here, since no repair runs after global
+# routing at the top
+repair_timing_helper -setup
 
 # Hold repair can stop at the flow's buffer limit with an error (RSZ-0060),
 # as it did on the stock tree. The run then goes on with what it inserted.
