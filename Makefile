@@ -8,11 +8,12 @@ THREADS   ?= 4
 export FLOW_HOME
 export TMPDIR := /tmp
 
-ORFS_ENGINE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps run one after the other even under make -j
+ORFS_ENGINE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/engine/config.mk NUM_CORES=$(THREADS)
 ORFS_ENGINE_ECO   = $(ORFS_ENGINE) FLOW_VARIANT=eco
 ORFS_ENGINE_FINAL = $(ORFS_ENGINE)
-ORFS_TOP    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_TOP    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/top/config.mk NUM_CORES=$(THREADS)
 
 ENGINE_RESULTS = build/flow/engine/results/asap7/mctf_engine/base
@@ -49,7 +50,7 @@ TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/pre_global_rout
 TOP_ECO_INPUTS       = flow/top/eco.tcl flow/top/eco_route.tcl flow/top/gated_clock_balance.tcl flow/top/layer_rc.tcl \
                        flow/common/region_members.tcl constraints
 
-.PHONY: all ci bench model cases signoff views views-engine views-top clean
+.PHONY: all ci ci-engine ci-top ci-layout bench model cases signoff signoff-engine views views-engine views-top clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
 .PHONY: engine-cts engine-route engine-eco engine-finish engine-views
 .PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-finish
@@ -191,9 +192,17 @@ early: engine-place-global top-synth-blackbox
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The three parts share no outputs and run side by side
 ci: model
+	$(MAKE) --no-print-directory -j3 --output-sync=target ci-engine ci-top ci-layout
+
+ci-engine:
 	signoff run signoff/mctf_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-engine
+
+ci-top:
 	signoff run signoff/mctf_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-top
+
+ci-layout:
 	$(MAKE) --no-print-directory check-floorplan early
 
 # ----------------------------------------------------------------------------
@@ -201,17 +210,21 @@ ci: model
 # ----------------------------------------------------------------------------
 
 # Every level to GDS with its hand-off views, the sign-off command at each
-# level, then the project's own checks on the final netlists. A failing level
-# does not stop the rest, and the target fails at the end if any of them
-# failed.
-signoff: engine-views top-finish
+# level, then the project's own checks on the final netlists. The engine's
+# sign-off runs beside the top's flow, which needs only the engine's views.
+# A failing level does not stop the rest, and the target fails at the end if
+# any of them failed.
+signoff:
 	@failed=0; \
+	$(MAKE) --no-print-directory -k -j2 signoff-engine top-finish || failed=1; \
 	$(MAKE) --no-print-directory views || failed=1; \
-	signoff run signoff/mctf_engine.toml || failed=1; \
 	signoff run signoff/mctf_top.toml || failed=1; \
 	$(MAKE) -k --no-print-directory scan-sim-engine scan-sim-top four-state flat-timing ir-placements \
 	  bist-sim-engine bist-sim-top tap-sim-top || failed=1; \
 	exit $$failed
+
+signoff-engine: engine-views
+	signoff run signoff/mctf_engine.toml
 
 # Hand-off views of both levels, from the final databases as they stand.
 # Each Liberty view is written in a session of its own corner, and the top's
