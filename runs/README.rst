@@ -233,3 +233,36 @@ produce the figure.
      - \-
      - \-
      - 21_top_column_stage_run.rst
+   * - t7
+     - mctf_top of commit 869323a on the engine views of run engine-s5
+     - global route
+     - -230 (scan_out[15], placement parasitics)
+     - -3.1
+     - +10.0 after repair (6,594 hold buffers)
+     - 0 after 7 extra iterations
+     - \-
+     - \-
+     - \-
+     - 22_top_runs_t7_t9.rst
+   * - t8
+     - t7 with the scan-output exception, full setup repair after the tree and a column clock hook
+     - global route
+     - -232.3 (placement parasitics)
+     - -41.65
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22_top_runs_t7_t9.rst
+   * - t9
+     - t8 without the column clock hook (flow of commit 6f50d0e)
+     - global route, not finished (machine replaced)
+     - +0.3 after the tree (estimate)
+     - 0
+     - +10.0 after repair (4,824 hold buffers)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 22_top_runs_t7_t9.rst
