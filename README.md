@@ -130,9 +130,9 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make ir-placements` | static IR of the eight engine placements at 1.25 times peak, the grid held to its floorplan, and the IR maps |
 | `make cases` | regenerate `tests/cases` from the reference model |
 
-Build results go to `build/`, which may be a link to a cache folder. `make ci` took 36
-minutes from a clean clone of 87fdb3a on 15 cores, beside two detailed routing runs, most of it
-in the top's mutants and the engine's synthesis and placement.
+Build results go to `build/`, which may be a link to a cache folder. `make ci` runs its engine,
+top and layout parts side by side and took 9.6 minutes from a clean clone of commit 44ec480 on
+15 cores, beside an engine flow run on twelve threads.
 
 ## Layout
 
