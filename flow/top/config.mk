@@ -204,6 +204,11 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 export MCTF_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 
+# Slew repair ends 20% inside the limit, in placement and in the ECO. With
+# no margin, 495 pins came out of global routing over the limit after
+# placement repair had met it on placement wires (run t7).
+export SLEW_MARGIN = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -223,6 +228,15 @@ export CROSSING_CHANNEL_ADJUSTMENT = 0.9
 # over two hours to reach iteration 14 in one crowded square of the spine,
 # and what is left at the cap is reported as violations.
 export DETAILED_ROUTE_END_ITERATION = 24
+
+# ----------------------------------------------------------------------------
+# ECO on the routed top
+# ----------------------------------------------------------------------------
+
+# Repair on extracted parasitics, then routing of the changed nets only.
+# Setup repair ends 10 ps inside, because sign-off extracts anew.
+export ECO_SETUP_MARGIN   = 10
+export ECO_ROUTE_ATTEMPTS = 4
 
 # ----------------------------------------------------------------------------
 # Final report
