@@ -175,12 +175,16 @@ export GATED_CLOCK_TOLERANCE = 15
 export GATED_CLOCK_REACH     = 120
 
 # South strip branch from the clock port: buffers at most 60 um apart, a
-# binary tree along the strip with up to 16 registers on a leaf, groups
-# equalised at a first guess of 30 ps a buffer, and a root delay of two
-# cells whose slow to fast delay ratios (1.81 and 1.50) bracket the tree's
+# tree along the strip split four ways at each node with up to 16 registers
+# on a leaf, groups equalised at a first guess of 30 ps a buffer, and a root
+# delay of two cells whose slow to fast delay ratios (1.81 and 1.50) bracket
+# the tree's. A binary tree put five buffers between the write port's clock
+# gate and its 145 registers, so the gate's enable lost 234 ps against them
+# and missed setup by 94 ps from axi_wready (run t7).
 export SOUTH_CLOCK_BUFFER      = BUFx12_ASAP7_75t_L
 export SOUTH_CLOCK_SPACING     = 60
 export SOUTH_CLOCK_LEAF_SINKS  = 16
+export SOUTH_CLOCK_BRANCHES    = 4
 export SOUTH_CLOCK_STEP        = 30
 export SOUTH_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_SL
 

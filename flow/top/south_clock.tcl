@@ -56,22 +56,31 @@ proc south_clock_location {object} {
   list [expr {$x / 1000.0}] [expr {$y / 1000.0}]
 }
 
-# Tree of one group, halved along x at the median register until each part
-# holds no more than a leaf's registers, so that every leaf sits at the same
-# depth. Each node is a buffer at the centre of its registers that drives
-# its two halves.
+# Tree of one group, split along x into SOUTH_CLOCK_BRANCHES parts at each
+# node until each part holds no more than a leaf's registers, so that every
+# leaf sits at the same depth. Each node is a buffer at the centre of its
+# registers that drives its parts.
 proc south_clock_depth {points} {
   set depth 0
-  while {[llength $points] > $::env(SOUTH_CLOCK_LEAF_SINKS) * (1 << $depth)} {
+  set reach $::env(SOUTH_CLOCK_LEAF_SINKS)
+  while {[llength $points] > $reach} {
     incr depth
+    set reach [expr {$reach * $::env(SOUTH_CLOCK_BRANCHES)}]
   }
   return $depth
 }
 
-proc south_clock_halves {points} {
-  set points [lsort -real -index 1 $points]
-  set middle [expr {[llength $points] / 2}]
-  list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]
+proc south_clock_parts {points} {
+  set points   [lsort -real -index 1 $points]
+  set count    [llength $points]
+  set branches $::env(SOUTH_CLOCK_BRANCHES)
+  set parts    {}
+  for {set part 0} {$part < $branches} {incr part} {
+    set first [expr {$count * $part / $branches}]
+    set last  [expr {$count * ($part + 1) / $branches - 1}]
+    lappend parts [lrange $points $first $last]
+  }
+  return $parts
 }
 
 proc south_clock_centre {points} {
@@ -93,9 +102,9 @@ proc south_clock_node {name points depth input_net} {
     }
   } else {
     set side 0
-    foreach half [south_clock_halves $points] {
-      if {[llength $half]} {
-        south_clock_node ${name}_$side $half [expr {$depth - 1}] $net
+    foreach part [south_clock_parts $points] {
+      if {[llength $part]} {
+        south_clock_node ${name}_$side $part [expr {$depth - 1}] $net
       }
       incr side
     }
