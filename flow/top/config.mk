@@ -208,11 +208,6 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 export MCTF_SDC               = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 
-# Slew repair ends 20% inside the limit, in placement and in the ECO. With
-# no margin, 495 pins came out of global routing over the limit after
-# placement repair had met it on placement wires (run t7).
-export SLEW_MARGIN = 20
-
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -238,9 +233,14 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # ----------------------------------------------------------------------------
 
 # Repair on extracted parasitics, then routing of the changed nets only.
-# Setup repair ends 10 ps inside, because sign-off extracts anew.
+# Setup repair ends 10 ps inside, because sign-off extracts anew. Slew
+# repair has no margin at the top: a 20% margin in placement repair put
+# long-wire buffers into the lower row's channels, whose vertical tracks are
+# kept for the crossing wires, and global routing ended with 715 overflows
+# there (run r1).
 export ECO_SETUP_MARGIN   = 10
 export ECO_ROUTE_ATTEMPTS = 4
+export SLEW_MARGIN        = 0
 
 # ----------------------------------------------------------------------------
 # Final report
