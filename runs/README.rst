@@ -266,3 +266,25 @@ produce the figure.
      - \-
      - \-
      - 22_top_runs_t7_t9.rst
+   * - engine-r1
+     - mctf_engine, RTL of e545f51, flow of 869323a, twelve threads
+     - sign-off (full, recorded)
+     - -35.6 (extracted)
+     - -1.18
+     - +3.3 at FF
+     - 0
+     - 0 (27,791 stock markers)
+     - 46,742
+     - 6,526
+     - 23_engine_r1.rst
+   * - engine-r1 eco
+     - ECO stage on the routed engine of run engine-r1, changed nets routed, 47,494 nets held
+     - detailed route of 41 nets, held-net check passed
+     - -28.8 (ECO extraction)
+     - -0.73
+     - +1.8 (ECO extraction)
+     - \-
+     - 0 (router)
+     - 10 cells changed
+     - \-
+     - 23_engine_r1.rst
