@@ -962,8 +962,8 @@ sinks over 30 um, which holds every clock pin under 60 ps of slew at TT. Each SR
 a leaf buffer of its own beside the pin once the tree is built, fed from the net that feeds the
 nearest register leaf, so that the SRAMs stand at the registers' depth and not on a separate macro
 tree. The scan chains are then reordered by clock branch (section 6.1). The following table gives
-the engine's insertion delay, the arrival at its 6,339 registers in the sign-off of run
-engine-s5.
+the engine's insertion delay in run engine-r1, the arrival at its 6,339 registers and 7 SRAM
+clock pins on the sign-off database and parasitics, with propagated clocks and without derates.
 
 .. list-table::
    :header-rows: 1
@@ -973,20 +973,20 @@ engine-s5.
      - Mean
      - Latest
    * - SS
-     - 371 ps
-     - 407 ps
-     - 437 ps
+     - 398 ps
+     - 422 ps
+     - 457 ps
    * - TT
-     - 271 ps
-     - 299 ps
-     - 324 ps
+     - 289 ps
+     - 310 ps
+     - 340 ps
    * - FF
-     - 215 ps
-     - 239 ps
-     - 261 ps
+     - 229 ps
+     - 247 ps
+     - 274 ps
 
-The engine's Liberty view gives the earliest and latest arrival as clock-tree paths of 334 and
-421 ps at SS. About 220 ps of the insertion are nine delay buffers that the tree builder puts at
+The engine's Liberty view gives the earliest and latest arrival as clock-tree paths of 352 and
+423 ps at SS, 262 and 320 ps at TT, and 211 and 262 ps at FF. About 220 ps of the insertion are nine delay buffers that the tree builder puts at
 the root of the register tree to balance it against the clock gates' branches, which it treats
 as sinks of a separate tree. A lower insertion would lower the top's whole tree and its derate
 loss, and needs the gated branches balanced inside one tree rather than the register tree
