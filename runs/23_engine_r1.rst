@@ -98,6 +98,18 @@ only moved from -35.6 to -28.8 ps. The repair upsized the first NAND, which repl
 net's extracted parasitics with a placement estimate. Every failing path then looked met, while
 the routed wire stayed as long.
 
+4 Own checks on the final netlist
+=================================
+
+The scan shift simulation (``make scan-sim-engine``) and the memory BIST bench (``make
+bist-sim-engine``) ran on the final netlist of run engine-r1::
+
+  chain 0: 3170 flops, non-inverting
+  chain 1: 3169 flops, inverting
+  SCAN PASS: 2 chains, 6339 flops, 6376 shift cycles
+  stuck_ref_block: MBIST PASS: 1 runs of 2564 to 2564 cycles, fail 1 as expected
+  BIST ENGINE PASS: 8 runs on build/flow/engine/results/asap7/mctf_engine/base/6_final.v
+
 Not checked
 ===========
 
