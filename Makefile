@@ -12,15 +12,16 @@ export TMPDIR := /tmp
 ORFS_ENGINE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/engine/config.mk NUM_CORES=$(THREADS)
 ORFS_ENGINE_ECO   = $(ORFS_ENGINE) FLOW_VARIANT=eco
-ORFS_ENGINE_FINAL = $(ORFS_ENGINE)
+ORFS_ENGINE_FINAL = $(ORFS_ENGINE_ECO)
 ORFS_TOP    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
               DESIGN_CONFIG=flow/top/config.mk NUM_CORES=$(THREADS)
 
 ENGINE_RESULTS = build/flow/engine/results/asap7/mctf_engine/base
 ENGINE_ECO     = build/flow/engine/results/asap7/mctf_engine/eco
-ENGINE_FINAL   = $(ENGINE_RESULTS)
+ENGINE_FINAL   = $(ENGINE_ECO)
 TOP_RESULTS    = build/flow/top/results/asap7/mctf_top/base
 TOP_ECO        = build/flow/top/results/asap7/mctf_top/eco
+TOP_FINAL      = $(TOP_ECO)
 ENGINE_VIEWS   = build/flow/engine/abstract
 TOP_BLACKBOX   = build/flow/top/results/asap7/mctf_top/blackbox
 
@@ -34,7 +35,9 @@ ENGINE_PLACE_INPUTS     = flow/common/scan_stitch.tcl flow/common/region_members
                           flow/common/test_mode_free.tcl flow/common/test_mode_held.tcl
 ENGINE_CTS_INPUTS       = flow/common/pre_cts.tcl flow/engine/post_cts.tcl flow/common/scan_reorder.tcl
 ENGINE_ROUTE_INPUTS     = flow/common/pre_global_route.tcl
-ENGINE_ECO_INPUTS       = flow/common/eco.tcl flow/common/region_members.tcl constraints
+ENGINE_ECO_INPUTS       = flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_scratch.tcl flow/common/pre_global_route.tcl \
+                          flow/common/eco_check.tcl flow/common/region_members.tcl flow/common/test_mode_free.tcl \
+                          flow/common/test_mode_held.tcl constraints
 ENGINE_VIEW_INPUTS      = flow/engine/abstract.tcl constraints/mctf_engine_views.sdc constraints/mctf_engine.sdc \
                           constraints/mctf_derates.sdc
 
@@ -47,13 +50,12 @@ TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl fl
                        flow/top/south_clock.tcl flow/top/clock_pin_slew.tcl
 TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/pre_global_route.tcl flow/top/post_global_route.tcl \
                        flow/top/layer_rc.tcl flow/top/net_names.tcl
-TOP_ECO_INPUTS       = flow/top/eco.tcl flow/top/eco_route.tcl flow/top/gated_clock_balance.tcl flow/top/layer_rc.tcl \
-                       flow/common/region_members.tcl constraints
+TOP_ECO_INPUTS       = $(ENGINE_ECO_INPUTS) flow/top/pre_global_route.tcl flow/top/layer_rc.tcl
 
 .PHONY: all ci ci-engine ci-top ci-layout bench model cases signoff signoff-engine views views-engine views-top clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
 .PHONY: engine-cts engine-route engine-eco engine-finish engine-views
-.PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-finish top-eco top-eco-finish
+.PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-eco top-finish
 .PHONY: check-floorplan early
 
 all: ci
@@ -104,17 +106,17 @@ engine-route: engine-cts
 	$(STAGE) engine-route $(ENGINE_RESULTS)/5_route.odb "build/stamps/engine-cts.sha256 $(ENGINE_ROUTE_INPUTS)" \
 	  $(ORFS_ENGINE) do-route
 
-engine-finish: engine-route
-	$(STAGE) engine-finish $(ENGINE_FINAL)/6_final.gds "build/stamps/engine-route.sha256" \
-	  $(ORFS_ENGINE_FINAL) do-finish do-gds
-
-# Repairs on the routed engine with extracted parasitics, routed again as
-# the eco flow variant. Not in the build chain: its incremental routing
-# rerouted the whole engine (runs/20).
+# Repairs on the routed engine with extracted parasitics, and routing of the
+# changed nets only, as the eco flow variant, which the rest of the chain
+# reads. With nothing to repair it writes the routed database unchanged.
 engine-eco: engine-route
 	$(STAGE) engine-eco $(ENGINE_ECO)/5_route.odb "build/stamps/engine-route.sha256 $(ENGINE_ECO_INPUTS)" \
 	  sh -c 'mkdir -p $(ENGINE_ECO) && cp $(ENGINE_RESULTS)/5_route.sdc $(ENGINE_RESULTS)/clock_period.txt $(ENGINE_ECO)/ && \
 	  $(ORFS_ENGINE_ECO) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(abspath $(ENGINE_RESULTS))/5_route.odb'
+
+engine-finish: engine-eco
+	$(STAGE) engine-finish $(ENGINE_FINAL)/6_final.gds "build/stamps/engine-eco.sha256" \
+	  $(ORFS_ENGINE_FINAL) do-finish do-gds
 
 engine-views: engine-finish
 	$(STAGE) engine-views-slow $(ENGINE_VIEWS)/mctf_engine_slow.lib "build/stamps/engine-finish.sha256 $(ENGINE_VIEW_INPUTS)" \
@@ -155,21 +157,16 @@ top-route: top-cts
 	  $(ORFS_TOP) do-route
 	ROUTED_ODB=$(TOP_RESULTS)/5_route.odb openroad -no_init -exit flow/top/net_names.tcl
 
-top-finish: engine-finish top-route
-	$(STAGE) top-finish $(TOP_RESULTS)/6_final.gds "build/stamps/top-route.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
-	  $(ORFS_TOP) do-finish do-gds
-
-# Repairs on the routed database with extracted parasitics, placed and routed
-# again as the eco flow variant. Sign-off reads the base variant until this
-# one has been routed and judged.
+# Repairs on the routed top with extracted parasitics, and routing of the
+# changed nets only, as the eco flow variant, which the rest of the chain
+# reads
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_ECO)/5_route.odb "build/stamps/top-route.sha256 $(TOP_ECO_INPUTS)" \
-	  sh -c 'mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/5_route.sdc && \
-	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(TOP_RESULTS)/5_route.odb && \
-	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route'
+	  sh -c 'mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/clock_period.txt $(TOP_ECO)/ && \
+	  $(ORFS_TOP) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SOURCE=$(abspath $(TOP_RESULTS))/5_route.odb'
 
-top-eco-finish: engine-finish top-eco
-	$(STAGE) top-eco-finish $(TOP_ECO)/6_final.gds "build/stamps/top-eco.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
+top-finish: engine-finish top-eco
+	$(STAGE) top-finish $(TOP_FINAL)/6_final.gds "build/stamps/top-eco.sha256 build/stamps/engine-finish.sha256 flow/top/layer_rc.tcl" \
 	  $(ORFS_TOP) FLOW_VARIANT=eco do-finish do-gds
 
 # The bump feed points that the top's grid script writes, for sign-off
@@ -235,7 +232,7 @@ HANDOFF_TOP    = $(HANDOFF)/mctf_top
 
 HANDOFF_ENGINE_RUN = $(ORFS_ENGINE_FINAL) run VIEWS=$(abspath $(HANDOFF_ENGINE)) ENGINE_VIEWS=$(abspath $(HANDOFF_ENGINE)) \
                      LOG_DIR=$(abspath $(HANDOFF)/logs)
-HANDOFF_TOP_RUN    = $(ORFS_TOP) run VIEWS=$(abspath $(HANDOFF_TOP)) ENGINE_VIEWS=$(abspath $(HANDOFF_ENGINE)) \
+HANDOFF_TOP_RUN    = $(ORFS_TOP) FLOW_VARIANT=eco run VIEWS=$(abspath $(HANDOFF_TOP)) ENGINE_VIEWS=$(abspath $(HANDOFF_ENGINE)) \
                      LOG_DIR=$(abspath $(HANDOFF)/logs)
 
 # Each mode's constraints as the sign-off configurations list them
@@ -264,9 +261,9 @@ views-engine:
 	  $(HANDOFF_ENGINE_RUN) RUN_SCRIPT=flow/views/modes.tcl VIEWS_MODE=shift VIEWS_SDC="$(ENGINE_SHIFT_SDC)" RUN_LOG_NAME_STEM=mctf_engine_shift
 
 views-top: views-engine
-	$(STAGE) views-top-gds $(HANDOFF_TOP)/mctf_top.gds "$(TOP_RESULTS)/6_final.gds" \
-	  sh -c 'mkdir -p $(HANDOFF_TOP) && cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/mctf_top.gds'
-	$(STAGE) views-top-netlists $(HANDOFF_TOP)/mctf_top_FF.spef "$(TOP_RESULTS)/6_final.odb build/stamps/views-engine-slow.sha256 flow/views/netlists.tcl" \
+	$(STAGE) views-top-gds $(HANDOFF_TOP)/mctf_top.gds "$(TOP_FINAL)/6_final.gds" \
+	  sh -c 'mkdir -p $(HANDOFF_TOP) && cp $(TOP_FINAL)/6_final.gds $(HANDOFF_TOP)/mctf_top.gds'
+	$(STAGE) views-top-netlists $(HANDOFF_TOP)/mctf_top_FF.spef "$(TOP_FINAL)/6_final.odb build/stamps/views-engine-slow.sha256 flow/views/netlists.tcl" \
 	  $(HANDOFF_TOP_RUN) RUN_SCRIPT=flow/views/netlists.tcl RUN_LOG_NAME_STEM=mctf_top_netlists
 	$(STAGE) views-top-slow $(HANDOFF_TOP)/mctf_top_slow.lib "build/stamps/views-top-netlists.sha256 build/stamps/views-engine-slow.sha256 flow/top/views.tcl constraints" \
 	  $(HANDOFF_TOP_RUN) RUN_SCRIPT=flow/top/views.tcl VIEWS_CORNER=slow RUN_LOG_NAME_STEM=mctf_top_slow
@@ -301,7 +298,7 @@ CHECK_THREADS ?= 3
 
 # The simulations also take an .odb, which they write out as a netlist first
 ENGINE_NETLIST    ?= $(ENGINE_FINAL)/6_final.v
-TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST       ?= $(TOP_FINAL)/6_final.v
 ENGINE_PARASITICS ?= build/signoff/mctf_engine/parasitics
 TOP_PARASITICS    ?= build/signoff/mctf_top/parasitics
 
@@ -358,6 +355,6 @@ IR_MAPS ?= $(CHECKS)/ir-placements
 
 ir-placements:
 	python3 scripts/ir_placements.py --top-signoff build/signoff/mctf_top --engine-signoff build/signoff/mctf_engine \
-	  --top-odb $(TOP_RESULTS)/6_final.odb --engine-odb $(ENGINE_FINAL)/6_final.odb \
+	  --top-odb $(TOP_FINAL)/6_final.odb --engine-odb $(ENGINE_FINAL)/6_final.odb \
 	  --engine-floorplan $(ENGINE_RESULTS)/2_floorplan.odb --maps $(IR_MAPS) \
 	  --threads $(CHECK_THREADS) --out $(CHECKS)/ir-placements

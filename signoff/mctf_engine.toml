@@ -7,8 +7,8 @@ design  = "designs/mctf_engine.json"
 
 [files]
 synth = "build/flow/engine/results/asap7/mctf_engine/base/1_2_yosys.v"
-odb   = "build/flow/engine/results/asap7/mctf_engine/base/6_final.odb"
-gds   = "build/flow/engine/results/asap7/mctf_engine/base/6_final.gds"
+odb   = "build/flow/engine/results/asap7/mctf_engine/eco/6_final.odb"
+gds   = "build/flow/engine/results/asap7/mctf_engine/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/flow/top/results/asap7/mctf_top/base/1_2_yosys.v"
-odb   = "build/flow/top/results/asap7/mctf_top/base/6_final.odb"
-gds   = "build/flow/top/results/asap7/mctf_top/base/6_final.gds"
+odb   = "build/flow/top/results/asap7/mctf_top/eco/6_final.odb"
+gds   = "build/flow/top/results/asap7/mctf_top/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -141,10 +141,12 @@ export SKIP_REPORT_METRICS   = 1
 # ECO on the routed engine
 # ----------------------------------------------------------------------------
 
-# Repair on extracted parasitics, then incremental routing. Setup repair
-# ends 10 ps inside, because sign-off derates the SRAMs and extracts anew.
+# Repair on extracted parasitics, then routing of the changed nets only,
+# in up to three rounds. Setup repair ends 10 ps inside, because sign-off
+# derates the SRAMs and extracts anew.
 export ECO_SETUP_MARGIN   = 10
 export ECO_ROUTE_ATTEMPTS = 4
+export ECO_ROUNDS         = 3
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -240,6 +240,7 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # there (run r1).
 export ECO_SETUP_MARGIN   = 10
 export ECO_ROUTE_ATTEMPTS = 4
+export ECO_ROUNDS         = 3
 export SLEW_MARGIN        = 0
 
 # ----------------------------------------------------------------------------

@@ -119,8 +119,7 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make bench` | the benches of both levels on the RTL |
 | `make engine-views` | engine flow to GDS and its LEF and Liberty views, one corner a session (stages rerun only when their inputs' content changes) |
 | `make top-finish` | top flow to GDS on the engine's views |
-| `make engine-eco` | the ECO stage on the routed engine (not in the build chain, runs/20) |
-| `make top-eco`, `make top-eco-finish` | the ECO stage on the routed top, then its GDS (not yet routed in a run) |
+| `make engine-eco`, `make top-eco` | the ECO stage on the routed level: repair on extracted parasitics, routing of the changed nets only with every other net held, in rounds (part of the build chain) |
 | `make views` | hand-off views of both levels into `build/views`: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of each mode |
 | `make signoff` | every level to GDS, a full `signoff run` of each, then the project's own checks below |
 | `make scan-sim-engine`, `make scan-sim-top` | shift simulation through every scan chain of the final netlists |
