@@ -145,10 +145,10 @@ reason = "an engine never sets wr_column[10], a stripe being at most 960 samples
 
 [[crossing]]
 scheme = "static"
-from   = ["u_engine*.scan_out"]
-to     = ["scan_out"]
+from   = ["scan_in"]
+to     = ["u_engine*.scan_in"]
 modes  = ["func"]
-reason = "test_mode holds every engine's scan outputs at 0 in func"
+reason = "scan_en is 0 in func, so every engine's chain heads take their functional inputs and never capture scan_in; the top bench changes scan_in on every clk cycle and asserts that scan_en is 0 whenever it does"
 
 # ----------------------------------------------------------------------------
 # Scan
