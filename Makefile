@@ -42,7 +42,7 @@ ENGINE_VIEW_INPUTS      = flow/engine/abstract.tcl constraints/mctf_engine_views
                           constraints/mctf_derates.sdc
 
 TOP_SYNTH_INPUTS     = rtl/lib rtl/engine rtl/top constraints flow/top/config.mk
-TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/common/scan_swap.tcl
+TOP_FLOORPLAN_INPUTS = flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/power_sources.tcl flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS) flow/top/pre_resize.tcl flow/top/post_resize.tcl flow/top/crossing_wires.tcl \
                        flow/top/port_buffers.tcl
 TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl flow/top/pre_cts.tcl \

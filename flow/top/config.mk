@@ -85,6 +85,7 @@ export DIE_AREA      = 0 0 471.16 564.96
 export CORE_AREA     = 1.08 1.08 470.08 563.88
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top/floorplan.tcl
 export PDN_TCL       = $(PROJECT_ROOT)/flow/top/pdn.tcl
+export POST_PDN_TCL  = $(PROJECT_ROOT)/flow/top/power_sources.tcl
 
 # Instance patterns of the top's cells for the spine's west region and the
 # south strip; all other top cells go to the region east of the keep-out,

@@ -25,8 +25,6 @@ set die_width   [expr {[[$block getDieArea] xMax] / double($units)}]
 set die_height  [expr {[[$block getDieArea] yMax] / double($units)}]
 set core_left   [expr {[[$block getCoreArea] xMin] / double($units)}]
 set core_bottom [expr {[[$block getCoreArea] yMin] / double($units)}]
-set core_right  [expr {[[$block getCoreArea] xMax] / double($units)}]
-set core_top    [expr {[[$block getCoreArea] yMax] / double($units)}]
 set monitor_x   [expr {$die_width / 3.0}]
 set monitor_y   [expr {$die_height / 2.0}]
 set bump_pitch  50.0
@@ -43,45 +41,6 @@ set strap_pitch   [expr {$bump_pitch / 8}]
 set strap_shift   [expr {($strap_width + $strap_spacing) / 2}]
 set m9_offset [expr {fmod($monitor_x - $strap_shift - $core_left + 10 * $bump_pitch, $strap_pitch)}]
 set m8_offset [expr {fmod($monitor_y - $strap_shift - $core_bottom + 10 * $bump_pitch, $strap_pitch)}]
-
-# Every site whose centre lies on the die is a bump, whether or not its pad
-# overhangs the edge. Feed points go on each M9 strap of the bump's net whose
-# centre line lies under its 16 um pad, where that strap lies in the core.
-set pad_half 8.0
-set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
-foreach net {VDD VSS} {
-  set points {}
-  for {set i -10} {$i <= 10} {incr i} {
-    for {set j -10} {$j <= 10} {incr j} {
-      set x [expr {$monitor_x + $i * $bump_pitch}]
-      set y [expr {$monitor_y + $j * $bump_pitch}]
-      if {($i == 0 && $j == 0) || $x < 0 || $y < 0 || $x > $die_width || $y > $die_height} {
-        continue
-      }
-      if {(($i + $j) % 2 == 0) != ($net eq "VDD")} {
-        continue
-      }
-      set own_x [expr {$net eq "VDD" ? $x - $strap_shift : $x + $strap_shift}]
-      for {set k -2} {$k <= 2} {incr k} {
-        set strap_x [expr {$own_x + $k * $strap_pitch}]
-        if {abs($strap_x - $x) > $pad_half} {
-          continue
-        }
-        if {$strap_x - $strap_width / 2 < $core_left || $strap_x + $strap_width / 2 > $core_right} {
-          continue
-        }
-        foreach dy {-6.0 0.0 6.0} {
-          set point_y [expr {$y + $dy}]
-          if {$point_y > $core_bottom && $point_y < $core_top} {
-            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
-          }
-        }
-      }
-    }
-  }
-  puts $sources "sources.$net = \[[join $points {, }]\]"
-}
-close $sources
 
 # ----------------------------------------------------------------------------
 # Core grid
