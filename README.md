@@ -9,7 +9,7 @@ hardened `mctf_engine` partitions, one per vertical stripe, a 256-bit AXI4 read 
 128-bit AXI4 write master, the block-row dispatcher, the noise-model table, an APB register
 file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Top after detailed routing, run top-branch](runs/top_route.png)
+![Top after detailed routing, run r2](runs/top_route.png)
 
 The design is **not signed off**. The engine was rebuilt from synthesis with its reset
 registered at the boundary, the registers that synthesis merged taken out of the RTL, and a
@@ -41,21 +41,21 @@ marked "top timing checks" from its timing checks with the constraints of commit
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | engine-s5 sign-off (bench) |
+| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | engine-r1 sign-off (bench) |
 | Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,889, 128 reads outstanding at peak | bench of commit d82dac0 (build/signoff/s5-top-bench) |
-| Engine cells, LANES = 16 | plan 45,000 (locked ceiling 90,000) | 44,384 after synthesis, 47,066 placed, 41,457 logic cells | engine-s5 sign-off |
-| Engine setup at SS, 5% OCV, extracted | 0 | -62.1 ps, 89 endpoints, TNS -2.78 ns, all behind one 61-load net (open) | engine-s5 sign-off |
-| Engine hold, FF / TT / SS | 0 | +9.9 / +20.9 / +31.2 ps | engine-s5 sign-off |
-| Engine insertion delay, SS / TT / FF | reported | 371 to 437 ps / 271 to 324 ps / 215 to 261 ps (mean 407 / 299 / 239 ps) | engine-s5 sign-off |
-| Engine clock skew and port skew (SS) | port registers within 5% of the period | 66 ps, 33 ps | engine-s5 sign-off |
-| Engine clock slew at TT | at most 60 ps | 35.7 ps | engine-s5 sign-off |
-| Engine slew | 320 ps | 14 pins at 0.328 ns on one net (open) | engine-s5 sign-off |
-| Engine utilization | 53% placed | 53.6% placed; 66.5% of the placeable area after the tree, repair and routing | floorplan check (runs/05), engine-s5 sign-off |
-| Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | 0.32% (2.2 mV), 47.9 mW | engine-s5 sign-off |
-| Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (27,924 markers of the stock classes in 40 of 198 windows), LVS clean, 0 router violations | engine-s5 sign-off |
-| Engine RTL against final netlist | equal | passes (205 of 205 outputs, 6,354 of 6,389 registers proved) | engine-s5 sign-off |
-| Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on runs engine-route (runs/15) and engine-s5 |
-| Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on run engine-s5 |
+| Engine cells, LANES = 16 | plan 45,000 (locked ceiling 90,000) | 44,384 after synthesis, 46,742 placed, 41,457 logic cells | engine-r1 sign-off |
+| Engine setup at SS, 5% OCV, extracted | 0 | -35.6 ps, 66 endpoints, TNS -1.18 ns, all behind one 61-load net (open); +9.4 ps after the ECO stage on its own extraction, not yet signed off | engine-r1 sign-off, ECO trial (runs/23) |
+| Engine hold, FF / TT / SS | 0 | +3.3 / +12.4 / +15.3 ps | engine-r1 sign-off |
+| Engine insertion delay, SS / TT / FF | reported | 398 to 457 ps / 289 to 340 ps / 229 to 274 ps (mean 422 / 310 / 247 ps) | engine-r1 sign-off database (specification, section 5.4) |
+| Engine clock skew and port skew (SS) | port registers within 5% of the period | 52 ps, 26 ps | engine-r1 sign-off |
+| Engine clock slew at TT | at most 60 ps | 30.2 ps | engine-r1 sign-off |
+| Engine slew | 320 ps | 6 pins at 0.381 ns on the test_mode net to 21 clock gates (open); 0 after the ECO stage | engine-r1 sign-off, ECO trial |
+| Engine utilization | 53% placed | 53.6% placed; 66.4% of the placeable area after the tree, repair and routing | floorplan check (runs/05), engine-r1 sign-off |
+| Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | VDD 0.317% (2.2 mV), VSS 0.295%, 47.8 mW | engine-r1 sign-off |
+| Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (27,791 markers of the stock classes in 40 of 198 windows), LVS clean, 0 router violations | engine-r1 sign-off |
+| Engine RTL against final netlist | equal | passes (35 of 19,835 compare points on 20,000 random cycles) | engine-r1 sign-off |
+| Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on run engine-r1 |
+| Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on run engine-r1 |
 | One engine grid in all eight placements, 1.25x peak | 3% of 0.70 V (21.0 mV) per rail | worst `u_engine5` VDD 18.52 mV (2.65%), VSS worst `u_engine6` 17.62 mV; grid unchanged from floorplan | ir-placements on runs engine-route and top-branch (runs/16) |
 | Top own cells | plan 22,000 (locked ceiling 44,000) | 21,837 after synthesis before the column stages, 24,137 with them (black-box synthesis) | top-branch, bench of 03ab735 |
 | Top setup, SS / TT / FF, extracted, engines as views | 0 | -227.8 ps at SS on the read broadcast into `u_engine7`, 594 endpoints, TNS -34.9 ns; -3.1 ps at TT; met at FF (open) | top timing checks |
