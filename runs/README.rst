@@ -288,3 +288,36 @@ produce the figure.
      - 10 cells changed
      - \-
      - 23_engine_r1.rst
+   * - r1
+     - mctf_top from synthesis on the views of run engine-r1, 20% slew margin in placement repair
+     - global route, stopped with overflow
+     - +0.6 after the tree (estimate)
+     - \-
+     - +10.0 after repair (5,898 hold buffers)
+     - 715 after 30 extra iterations
+     - \-
+     - \-
+     - \-
+     - 24_top_r1_r2.rst
+   * - r2
+     - mctf_top from synthesis on the views of run engine-r1, flow of commit b6a6f49, twelve threads
+     - sign-off (full, recorded)
+     - -172.0 (extracted)
+     - -10.72
+     - -53.0 at FF (4,831 hold buffers)
+     - 0 after 7 extra iterations
+     - 0 (586,012 stock markers)
+     - 24,199 after synthesis
+     - 7,435
+     - 24_top_r1_r2.rst
+   * - r2 eco
+     - ECO stage on the routed top of run r2, 6,331 nets routed among 40,177 held ones
+     - detailed route of round 1, not finished
+     - -19.2 (round 1 repair, estimate)
+     - -0.07
+     - -2.3 (estimate)
+     - \-
+     - 7,468 (router, iteration 4)
+     - 1,877 cells changed
+     - \-
+     - 24_top_r1_r2.rst

@@ -12,18 +12,18 @@ mctf_engine,setup_slack_ns,-0.035556
 mctf_engine,synth_cells,44384
 mctf_engine,timed_endpoints,27122
 mctf_engine,wire_length_um,301092
-mctf_top,bench_block_cycles,1869
+mctf_top,bench_block_cycles,1889
 mctf_top,bench_read_outstanding_peak,128
-mctf_top,cell_area_um2,6131.47
+mctf_top,cell_area_um2,7435.41
 mctf_top,core_area_um2,263891
 mctf_top,die_area_um2,266187
-mctf_top,excepted_endpoints,368
-mctf_top,exceptions,12
-mctf_top,hold_slack_ns,-0.206137
+mctf_top,excepted_endpoints,383
+mctf_top,exceptions,17
+mctf_top,hold_slack_ns,-0.053009
 mctf_top,max_delays_ns,5.909
 mctf_top,period_ns,0.909
-mctf_top,power_mw,399.007
-mctf_top,setup_slack_ns,-0.318702
-mctf_top,synth_cells,21839
-mctf_top,timed_endpoints,27681
-mctf_top,wire_length_um,1.15575e+06
+mctf_top,power_mw,393.896
+mctf_top,setup_slack_ns,-0.172022
+mctf_top,synth_cells,24199
+mctf_top,timed_endpoints,31799
+mctf_top,wire_length_um,1.49806e+06

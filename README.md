@@ -11,38 +11,29 @@ file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-sc
 
 ![Top after detailed routing, run r2](runs/top_route.png)
 
-The design is **not signed off**. The engine was rebuilt from synthesis with its reset
-registered at the boundary, the registers that synthesis merged taken out of the RTL, and a
-flow that reorders the scan chains by clock branch, gives each SRAM its own clock leaf, caps
-the tree's leaves and buffers `test_mode` and `scan_out` (run engine-s5, RTL of commit
-e545f51, flow of commit 574b1b9, runs/19). Its full sign-off passes everything except one net
-of 61 loads that leaves routing at 0.328 ns of slew against 0.32 ns and costs 62.1 ps of
-setup. A run with a wider slew margin in placement repair (engine-s7) is in progress and is
-not part of these figures.
-
-The top's RTL changed after its last sign-off: the read broadcast is registered on each engine
-column (`u_read_column0` to `u_read_column3`, reviewed as recorded in `doc/design_review.rst`),
-and the TAP drops a BIST request in Test-Logic-Reset. Its flow now gives the south strip its
-own clock branch, cuts the strip wires at the spine edge so that they cross the lower engines
-on M7, fences the column stages on their columns and builds the grid of runs/13. Run t6 of
-that flow reached global routing with no overflow and is in detailed routing, so the top's
-sign-off figures below are still those of run top-branch (runs/10, runs/11), which predates
-these changes. RTL freeze is declared with the RTL of commit 0a8f036, the changes since are
-listed in the specification (section 9.2), and the outline is fixed at 471.16 x 564.96 um.
+The design is **not signed off**. Both levels were rebuilt from an empty `build/` on twelve
+threads: the engine as run engine-r1 (RTL of commit e545f51, flow of commit 869323a, runs/23)
+and the top on its views as run r2 (flow of commit b6a6f49, runs/24). Both routed with no
+router violations and were signed off with `signoff run --record`. The engine passes every check
+but setup (-35.6 ps on one 61-load net) and slew (six pins of the `test_mode` net). The ECO
+stage, now in the build chain at both levels (`flow/common/eco.tcl`), took the routed engine to
++9.4 ps of setup and no slew violation on its own extraction, routing 81 changed nets around
+47,463 held ones. That result has not been signed off. The top fails setup by 172.0 ps and hold
+by 53.0 ps at FF, with 966 pins over the slew limit, and its ECO round had not finished. RTL
+freeze is declared with the RTL of commit 0a8f036, the changes since are listed in the
+specification (section 9.2), and the outline is fixed at 471.16 x 564.96 um.
 
 ## Targets and results
 
 The following table gives each target with its measured figure and the run that gave it.
-Engine rows come from the sign-off of run engine-s5 (runs/19, recorded in
-`runs/signoff.csv`). Top rows marked "top-branch" come from the full sign-off of run
-top-branch (runs/10, flow of commit 730c2d3, the RTL before the column stages), and those
-marked "top timing checks" from its timing checks with the constraints of commit 34a7b09
-(runs/11).
+Engine rows come from the sign-off of run engine-r1 and top rows from the sign-off of run r2,
+both recorded in `runs/signoff.csv`, unless the row names another run. No release run has been
+made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | engine-r1 sign-off (bench) |
-| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,889, 128 reads outstanding at peak | bench of commit d82dac0 (build/signoff/s5-top-bench) |
+| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,889, 128 reads outstanding at peak | r2 sign-off (bench) |
 | Engine cells, LANES = 16 | plan 45,000 (locked ceiling 90,000) | 44,384 after synthesis, 46,742 placed, 41,457 logic cells | engine-r1 sign-off |
 | Engine setup at SS, 5% OCV, extracted | 0 | -35.6 ps, 66 endpoints, TNS -1.18 ns, all behind one 61-load net (open); +9.4 ps after the ECO stage on its own extraction, not yet signed off | engine-r1 sign-off, ECO trial (runs/23) |
 | Engine hold, FF / TT / SS | 0 | +3.3 / +12.4 / +15.3 ps | engine-r1 sign-off |
@@ -57,19 +48,19 @@ marked "top timing checks" from its timing checks with the constraints of commit
 | Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on run engine-r1 |
 | Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on run engine-r1 |
 | One engine grid in all eight placements, 1.25x peak | 3% of 0.70 V (21.0 mV) per rail | worst `u_engine5` VDD 18.52 mV (2.65%), VSS worst `u_engine6` 17.62 mV; grid unchanged from floorplan | ir-placements on runs engine-route and top-branch (runs/16) |
-| Top own cells | plan 22,000 (locked ceiling 44,000) | 21,837 after synthesis before the column stages, 24,137 with them (black-box synthesis) | top-branch, bench of 03ab735 |
-| Top setup, SS / TT / FF, extracted, engines as views | 0 | -227.8 ps at SS on the read broadcast into `u_engine7`, 594 endpoints, TNS -34.9 ns; -3.1 ps at TT; met at FF (open) | top timing checks |
-| Top hold, FF / SS, extracted, both modes | 0 | -74.5 / -54.5 ps from engine outputs into the read master's generators, 704 endpoints at FF (open) | top timing checks |
-| Top port skew (SS) | port registers within 45 ps of the mean | south strip up to 135 ps late (open); -0.2 to +21.5 ps at SS and -7.6 to +16.4 ps at FF after the tree in run t6 | top timing checks, run t6 |
-| Top slew | 320 ps | 1.65 ns on wires across the lower engine row, 1,260 pins (open) | top-branch |
-| Top clock slew at TT | at most 60 ps | 264 ps on 18 register clock pins of four long tree nets (open) | top-branch |
-| Top constrained endpoints | none unconstrained | 0 in both modes | top timing checks |
-| Top static IR at workload power | 1.8% (top share of 3% at 1.25x peak) | VDD 2.31%, VSS 9.06% at 399 mW (open); the grid of runs/13 is in the flow from commit 87fdb3a | top-branch |
-| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations; DRC clean in 548 of 2,736 windows; LVS clean (metal traced to pins) | top-branch |
-| Top memory BIST and TAP on the final netlist | BIST over 56 SRAMs through the TAP, a stuck cell fails; IDCODE, BYPASS, every instruction with TRST low and TCK stopped | all pass; BIST cannot be started or read through APB, which only shows it busy | bist-sim-top, tap-sim-top on run top-branch (runs/15) |
-| Top scan | two own chains and the engines' 16 | 18 chains, 56,192 flops, shift simulation passes (before the column stages; 57,224 flops with them, not traced) | scan-sim-top on run top-branch |
-| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`) | four-state on run top-branch |
-| Flat timing, top and eight engines, extracted | 0 | func SS setup -214.3 ps, func FF hold -176.8 ps, shift hold -119.6 ps at SS and -175.3 ps at FF (open) | flat-timing on run top-branch |
+| Top own cells | plan 22,000 (locked ceiling 44,000) | 24,199 after synthesis, 22,699 logic cells | r2 sign-off |
+| Top setup, SS / TT / FF, extracted, engines as views | 0 | -172.0 ps at SS, 276 endpoints, TNS -10.72 ns (open); +0.6 ps at TT; +90.4 ps at FF | r2 sign-off |
+| Top hold, FF / SS, extracted, both modes | 0 | -53.0 / -37.6 ps, 382 endpoints at FF, scan paths across the spine (open); output hold -3.4 ps at FF on 14 `axi_wdata` bits (open) | r2 sign-off |
+| Top port skew (SS) | port registers within 45 ps of the mean | south strip up to 53.7 ps, 110 of 501 over (open) | r2 sign-off |
+| Top slew | 320 ps | 966 pins at SS, worst 0.676 ns (open) | r2 sign-off |
+| Top clock slew at TT | at most 60 ps | 112.1 ps on 32 register clock pins (open) | r2 sign-off |
+| Top constrained endpoints | none unconstrained | 0 in both modes | r2 sign-off |
+| Top static IR at workload power | 1.8% (top share of 3% at 1.25x peak) | VDD 0.99% (6.93 mV), VSS 0.75% (5.28 mV) at 393.9 mW, with the feed points read from the built straps | r2, IR check rerun alone after the feed-point fix |
+| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations; DRC clean in 548 of 2,736 windows (586,012 markers of the stock classes); LVS clean (metal traced to pins) | r2 sign-off |
+| Top memory BIST and TAP on the final netlist | BIST over 56 SRAMs through the TAP, a stuck cell fails; IDCODE, BYPASS, every instruction with TRST low and TCK stopped | all pass; BIST cannot be started or read through APB, which only shows it busy | bist-sim-top, tap-sim-top on run r2 |
+| Top scan | two own chains and the engines' 16 | 18 chains, 57,224 flops, shift simulation passes | scan-sim-top on run r2 |
+| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`) | four-state on run r2 |
+| Flat timing, top and eight engines, extracted | 0 | func SS setup -171.8 ps (1,025 endpoints) and hold -56.1 ps, func FF hold -72.5 ps, shift SS hold -2.2 ps, shift FF hold -44.8 ps (open) | flat-timing on runs r2 and engine-r1 |
 | Outline | 1.2:1, fixed at RTL freeze | 471.16 x 564.96 um, core 469 x 562.8 um, channels 11 um | fixed (specification, section 7.2) |
 | Coverage, lines and branches | 90% each | engine 99.85% / 99.30%, top 99.72% / 99.35% | runs of the RTL of e545f51 and 03ab735 |
 | Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 20/20, top 27/30 and 18/20 | runs of the RTL of e545f51 and 03ab735 |
@@ -81,31 +72,37 @@ on run engine-s5.
 
 Closed: the specification and interface documents, the reference model and its cases, the
 full-size RTL of both levels, self-checking benches of both levels (all runs pass), coverage and
-mutants at both levels, the engine's timing views and hand-off views (`make views`), the
-engine's hold, clock slew, port buffers, RTL comparison, DRC, LVS, IR drop, power, gate-level
-bench runs and equivalence, memory BIST and the TAP on the final netlists, the engine grid in all
-eight placements at 1.25 times peak, and the scan shift and four-state simulations of run
-top-branch.
+mutants at both levels, the engine's hold, clock slew, port skew, RTL comparison, DRC, LVS, IR
+drop and power, the top's port buffers, gate-level bench runs and equivalence at both levels,
+memory BIST, the TAP, scan shift and the four-state simulation on the final netlists of runs
+engine-r1 and r2, the top's static IR drop (run r2), the engine grid in all eight placements
+at 1.25 times peak (runs/16, on the earlier routed databases), and `make ci` with its three
+parts side by side.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Engine: one net of 61 loads (`u_search.patch_tag_word[0][5]`) leaves routing at 0.328 ns of
-  slew and costs 62.1 ps of setup (runs/19). The ECO stage (`flow/common/eco.tcl`, `make
-  engine-eco`) split it and took setup to -3.5 ps on the extracted engine, but its incremental
-  route rerouted the whole engine and was stopped (runs/20), so it is not in the build chain.
-  Run engine-s7 rebuilds the engine with a 20% slew margin in placement repair.
-- Top: every top figure above is from run top-branch, before the column stages and the new
-  flow. Setup -227.8 ps on the read broadcast, hold -74.5 ps at FF, slew on 1,260 pins, clock
-  slew 264 ps, port skew 135 ps, two port buffers and IR drop stay open until the top is
-  routed and signed off again. Run t6 reached global routing with no overflow.
-- Flat timing fails in both modes at both corners on run top-branch.
+- Engine setup and slew (run engine-r1): -35.6 ps behind the 61-load net of
+  `u_search.patch_tag_word[0][5]`, and 0.381 ns on the `test_mode` net to 21 clock gates. The
+  ECO stage clears both on its own extraction (+9.4 ps) and is now in the build chain, but its
+  result has not been signed off.
+- Top setup -172.0 ps, hold -53.0 ps at FF, output hold -3.4 ps, slew on 966 pins, clock-pin
+  slew 112.1 ps and port skew 53.7 ps (run r2). The causes found are the column 0 read stage,
+  clocked 170 ps late through a long leaf and its gate's subtree, long dispatcher and
+  `row_ready` wires, clock-gate enables from the AXI ready inputs, and scan paths across the
+  spine (runs/24). The top's ECO round routes 6,331 nets among the held wires and converges
+  slowly (7,468 router violations after five iterations).
+- Flat timing fails in both modes at both corners on runs r2 and engine-r1, by -2.2 ps of hold
+  in shift mode at SS and by up to -171.8 ps of setup in func mode.
 - The TAP cannot start or read BIST through APB, and no register names the failing engine or
   SRAM; the tests show the failing engine only by reading the engines' own ports (runs/15).
 - The engine's insertion delay holds about 220 ps of delay buffers that balance the register
   tree against the clock gates' branches (specification, section 5.4).
 - The four-state check judges `axi_wlast` only while `axi_wvalid` is not 0.
 - Cell counts: the engine is 1.9 times the requirements' estimate of 24,000 cells at the
-  smallest lane count, and the plan was corrected to 45,000 (runs/01).
+  smallest lane count, and the plan was corrected to 45,000 (runs/01). The top's own logic is
+  22,699 cells against the plan's 22,000.
+- No release run (`make signoff` from an empty `build/`, with the ECO stages in the chain) has
+  been made, so there is no release 1.0.
 
 ## Use
 
