@@ -80,8 +80,9 @@ gives their periods.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's clock
 tree may treat each clock pin as ideal. Inside the block ``clk`` reaches the top's registers at
-about 880 ps at SS on placement parasitics (run t6, runs/21), and each engine's view carries its
-own insertion delay as clock-tree paths of 334 and 421 ps at SS (run engine-s5).
+about 902 ps at SS (the mean at the port registers in the sign-off of run r2), and each
+engine's view carries its own insertion delay as clock-tree paths of 352 and 423 ps at SS (run
+engine-r1).
 
 Each reset is active low and may be asserted and released at any time and in any order, because
 the block synchronizes the release in its own domain. The ``pclk`` logic and the TAP act from the
@@ -153,8 +154,8 @@ is outside it. The sustained workload run gives peak activity. For IR analysis e
 as 2 mW and each ``fakeram_256x128`` as 3 mW, 16 mW an engine and 128 mW in all.
 
 The following table gives the supply figures that sign-off and the project's check of the eight
-engine placements measured. The top's figures come from run top-branch, whose grid had four M8
-and M9 pairs to a bump pitch; the denser grid of the current flow has not been signed off.
+engine placements measured. The placement figures come from runs/16, on the earlier routed
+databases whose top grid had four M8 and M9 pairs to a bump pitch.
 
 .. list-table::
    :header-rows: 1
@@ -163,17 +164,17 @@ and M9 pairs to a bump pitch; the denser grid of the current flow has not been s
      - Value
      - Run
    * - Engine power at the workload, TT
-     - 47.9 mW
-     - engine-s5 sign-off
+     - 47.8 mW
+     - engine-r1 sign-off
    * - Engine static IR drop at the workload, from its pins
-     - 2.2 mV (0.32%)
-     - engine-s5 sign-off
+     - VDD 2.2 mV (0.32%), VSS 2.1 mV (0.30%)
+     - engine-r1 sign-off
    * - Block power at the workload, TT
-     - 399 mW
-     - top-branch sign-off
+     - 393.9 mW
+     - r2 sign-off
    * - Top static IR drop at the workload, from the bumps
-     - VDD 16.1 mV (2.31%), VSS 63.4 mV (9.06%), both over the 1.8% share
-     - top-branch sign-off
+     - VDD 6.93 mV (0.99%), VSS 5.28 mV (0.75%), within the 1.8% share
+     - r2, IR check with the corrected feed points
    * - Worst engine placement at 1.25 times peak, top and engine drops added
      - ``u_engine5`` VDD 18.52 mV (2.65%), ``u_engine6`` VSS 17.62 mV (2.52%), against 21.0 mV
      - ir-placements (runs/16)
@@ -315,11 +316,12 @@ peak power are handed over with the views.
 The design is not signed off. The following items are open, and the README and the sign-off
 configuration's open items give each with its figure.
 
-- The engine of run engine-s5 misses setup by 62.1 ps and slew on 14 pins, all behind one net of
-  61 loads. Its views (section 8) carry that engine.
-- The top has not been signed off since its RTL gained the read column stages and its flow the
-  south strip's own clock branch, the strip wires on M7 and the denser grid. Its figures above
-  and in the README come from run top-branch.
-- Flat timing across both levels fails on run top-branch.
+- The engine of run engine-r1 misses setup by 35.6 ps behind one net of 61 loads and slew on six
+  pins of its ``test_mode`` net. The ECO stage clears both on its own extraction, and its result
+  has not yet been signed off. The views (section 8) carry the engine of run engine-r1.
+- The top of run r2 misses setup by 172.0 ps, hold by 53.0 ps at FF, output hold on 14
+  ``axi_wdata`` bits by 3.4 ps, slew on 966 pins, clock-pin slew and port skew (53.7 ps against
+  45.5 ps at the south strip).
+- Flat timing across both levels fails on runs r2 and engine-r1.
 - The engine is about 1.9 times the requirements' estimate of cells, so it is 108 um wide
   instead of the planned 85 um (specification, section 7.1).
