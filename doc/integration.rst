@@ -154,8 +154,7 @@ is outside it. The sustained workload run gives peak activity. For IR analysis e
 as 2 mW and each ``fakeram_256x128`` as 3 mW, 16 mW an engine and 128 mW in all.
 
 The following table gives the supply figures that sign-off and the project's check of the eight
-engine placements measured. The placement figures come from runs/16, on the earlier routed
-databases whose top grid had four M8 and M9 pairs to a bump pitch.
+engine placements measured.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +175,8 @@ databases whose top grid had four M8 and M9 pairs to a bump pitch.
      - VDD 6.93 mV (0.99%), VSS 5.28 mV (0.75%), within the 1.8% share
      - r2, IR check with the corrected feed points
    * - Worst engine placement at 1.25 times peak, top and engine drops added
-     - ``u_engine5`` VDD 18.52 mV (2.65%), ``u_engine6`` VSS 17.62 mV (2.52%), against 21.0 mV
-     - ir-placements (runs/16)
+     - ``u_engine5`` VDD 9.01 mV (1.29%), ``u_engine6`` VSS 7.60 mV (1.09%), against 21.0 mV
+     - ir-placements on runs r2 and engine-r1 (runs/24)
 
 The IR maps at 1.25 times peak are ``runs/ir_engine_VDD.png``, ``runs/ir_engine_VSS.png``,
 ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png``.

@@ -166,6 +166,17 @@ The project's checks ran on the final netlist of run r2 with the engine netlist 
 
 The flat setup count holds the engines' own 66 failing endpoints eight times over.
 
+The check of the engine grid in all eight placements (``scripts/ir_placements.py``) ran on the
+routed databases of runs r2 and engine-r1 with a power and IR run of the top alone::
+
+  GRID V5  VSS: 1867 shapes, identical
+  WORST VDD: u_engine5 (upper row, beside the keep-out), 9.01 mV, 1.29% at 1.25 x peak
+  WORST VSS: u_engine6 (upper row), 7.60 mV, 1.09% at 1.25 x peak
+  IR-PLACEMENTS PASS
+
+The worst placements were 18.52 and 17.62 mV in runs/16, on the sparser top grid. The IR maps in
+``runs/`` are now those of this check.
+
 5 ECO stage on the routed top
 =============================
 
@@ -179,6 +190,14 @@ chain. The first round repaired on the stage's own extraction::
   [INFO FLW-0952] 40177 nets held with 935523 boxes, 6331 nets routed (2969 over cleared cells), in 0.7 min
 
 The scratch session's detailed routing of the 6,331 nets among the held wires went from 38,418
-violations after iteration 0 to 7,468 after iteration 4, about ten minutes an iteration, so the
+violations after iteration 0 to 5,926 after iteration 8, about ten minutes an iteration, so the
 round had not ended when this record was written. On the engine the same stage rerouted 81 nets,
 so the top's repair changes about forty times as many cells, most of them hold buffers.
+
+Not checked
+===========
+
+The ECO stage's result on the top was not reached, so neither level's ECO result has been signed
+off. The top's DRC ran on 548 of 2,736 windows. The SRAMs are black boxes with a typical view, so
+their timing, power and IR figures are estimates. The specification's floorplan and power-grid
+sections have not been brought to these runs.

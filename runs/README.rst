@@ -317,7 +317,7 @@ produce the figure.
      - -0.07
      - -2.3 (estimate)
      - \-
-     - 7,468 (router, iteration 4)
+     - 5,926 (router, iteration 8)
      - 1,877 cells changed
      - \-
      - 24_top_r1_r2.rst

@@ -47,7 +47,7 @@ made.
 | Engine RTL against final netlist | equal | passes (35 of 19,835 compare points on 20,000 random cycles) | engine-r1 sign-off |
 | Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on run engine-r1 |
 | Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on run engine-r1 |
-| One engine grid in all eight placements, 1.25x peak | 3% of 0.70 V (21.0 mV) per rail | worst `u_engine5` VDD 18.52 mV (2.65%), VSS worst `u_engine6` 17.62 mV; grid unchanged from floorplan | ir-placements on runs engine-route and top-branch (runs/16) |
+| One engine grid in all eight placements, 1.25x peak | 3% of 0.70 V (21.0 mV) per rail | worst `u_engine5` VDD 9.01 mV (1.29%), `u_engine6` VSS 7.60 mV (1.09%); engine grid unchanged from its floorplan | ir-placements on runs r2 and engine-r1 (runs/24) |
 | Top own cells | plan 22,000 (locked ceiling 44,000) | 24,199 after synthesis, 22,699 logic cells | r2 sign-off |
 | Top setup, SS / TT / FF, extracted, engines as views | 0 | -172.0 ps at SS, 276 endpoints, TNS -10.72 ns (open); +0.6 ps at TT; +90.4 ps at FF | r2 sign-off |
 | Top hold, FF / SS, extracted, both modes | 0 | -53.0 / -37.6 ps, 382 endpoints at FF, scan paths across the spine (open); output hold -3.4 ps at FF on 14 `axi_wdata` bits (open) | r2 sign-off |
@@ -75,9 +75,8 @@ full-size RTL of both levels, self-checking benches of both levels (all runs pas
 mutants at both levels, the engine's hold, clock slew, port skew, RTL comparison, DRC, LVS, IR
 drop and power, the top's port buffers, gate-level bench runs and equivalence at both levels,
 memory BIST, the TAP, scan shift and the four-state simulation on the final netlists of runs
-engine-r1 and r2, the top's static IR drop (run r2), the engine grid in all eight placements
-at 1.25 times peak (runs/16, on the earlier routed databases), and `make ci` with its three
-parts side by side.
+engine-r1 and r2, the top's static IR drop and the engine grid in all eight placements at 1.25 times peak (runs
+r2 and engine-r1), and `make ci` with its three parts side by side.
 
 Open (each stands in `signoff/pending` with its figure):
 
@@ -90,7 +89,7 @@ Open (each stands in `signoff/pending` with its figure):
   clocked 170 ps late through a long leaf and its gate's subtree, long dispatcher and
   `row_ready` wires, clock-gate enables from the AXI ready inputs, and scan paths across the
   spine (runs/24). The top's ECO round routes 6,331 nets among the held wires and converges
-  slowly (7,468 router violations after five iterations).
+  slowly (5,926 router violations after nine iterations).
 - Flat timing fails in both modes at both corners on runs r2 and engine-r1, by -2.2 ps of hold
   in shift mode at SS and by up to -171.8 ps of setup in func mode.
 - The TAP cannot start or read BIST through APB, and no register names the failing engine or
