@@ -102,7 +102,10 @@ if {!$trial} {
 
 # The SDC measures the mean clock arrival on the propagated tree. Its
 # set_load on the top's ports comes after the SPEF, so the top's SPEF is read
-# again after it: OpenSTA times a later load wrongly until then.
+# again after it: OpenSTA times a later load wrongly until then. That second
+# read drops the nets stitched across each engine's boundary, so the engines'
+# SPEFs are read again too. Without that, 4,010 boundary drivers were left
+# partially annotated.
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -113,6 +116,9 @@ if {$mode eq "func"} {
 set_propagated_clock [all_clocks]
 if {!$trial} {
   read_spef $top_spef
+  foreach engine $engines {
+    read_spef -path [get_full_name $engine] $engine_spef
+  }
 }
 
 # The top's constraints leave the SRAMs to the engine's, which double their
