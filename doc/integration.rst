@@ -316,14 +316,19 @@ peak power are handed over with the views.
 The design is not signed off. The following items are open, and the README and the sign-off
 configuration's open items give each with its figure.
 
-- The engine of run rel1 is signed off (SIGNOFF PASS), and the views (section 8) carry it.
-- The top of run rel1 misses setup by 109.7 ps, hold by 56.3 ps at FF, output hold on 72
+- The engine of the release run rel2 is signed off (SIGNOFF PASS), and the views (section 8)
+  carry it. Run rel1 built the same databases, so the figures above that name rel1 hold for
+  release 1.0.
+- The top of the release run rel2 misses setup by 109.7 ps, hold by 56.3 ps at FF, output hold on 72
   ``axi_wdata`` endpoints by 9.6 ps, slew on 973 pins, clock-pin slew (119.8 ps at TT) and port
   skew (60.6 ps against 45.5 ps at the south strip).
-- Flat timing across both levels fails on run rel1. Its worst hold path, from ``u_engine1``
-  ``fetch_line`` into the read generator, is about 90 ps worse flat than in the top's sign-off on
-  the engine's views. Whether the views' hold figures for that output are optimistic has not
-  been traced.
+- Flat timing across both levels fails on the release run rel2, with setup -156.7 ps at SS and
+  hold -58.6 ps at FF. Its hold figures agree with the top's sign-off within about 10 ps. Its
+  setup into the engines is worse than the sign-off on the engine's views, by 115 ps on
+  ``cfg_valid`` into ``u_engine0``. Each input pin of the engine's Liberty view has one setup
+  value, whatever the slew at the pin, so a top that drives an engine input slowly is timed
+  optimistically on the views. Integration should time across the engines flat, with both
+  levels' SPEF.
 - The IR checks hold each engine's M6 straps at the supply, so the drop along them over the
   SRAM columns is counted by neither level (specification, section 8).
 - The engine is about 1.9 times the requirements' estimate of cells, so it is 108 um wide

@@ -1278,7 +1278,9 @@ and 56 in the top, was written five times and read five times for each BIST run.
 
 The floorplan scripts place every macro, engine and pin by query, so the geometry below is the
 same in every run of this outline. Geometry is measured on the final databases of run rel1, and
-the cell counts and utilizations name their run. In run rel1 the engine's final database is that
+the cell counts and utilizations name their run. The release run rel2 of release 1.0 built the
+same databases as run rel1, with the same final DEF and netlist at both levels, so every figure
+named for run rel1 holds for release 1.0. In run rel1 the engine's final database is that
 of its ECO round, which changed 15 cells and rerouted 81 nets. The top's final database is its
 routed one, because its ECO round was dropped unrouted at the stage's time budget.
 
@@ -1900,8 +1902,9 @@ on VDD (``u_engine5``) and 11.3 mV on VSS (``u_engine6``), within 18.9 mV.
 ==================
 
 The following table gives the targets that every level is signed off against, with the state of
-each, from the sign-off of the release run rel1. The engine is signed off (SIGNOFF PASS). The
-top is not, and its misses are listed below.
+each, from the sign-off of run rel1, which the release run rel2 repeated with identical
+databases and figures. The engine is signed off (SIGNOFF PASS). The top is not, and its misses
+are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -354,3 +354,36 @@ produce the figure.
      - 1,488 cells changed
      - \-
      - 25_release_run.rst
+   * - rel2 engine
+     - mctf_engine, release run of commit 0c461b9 from an empty build, twelve threads; databases identical to rel1's
+     - sign-off (full), SIGNOFF PASS
+     - +9.5 (extracted)
+     - 0
+     - +3.9 at FF (2,321 hold buffers)
+     - 0 after 3 extra iterations
+     - 0 (27,818 stock markers)
+     - 44,384 after synthesis
+     - 6,528
+     - 26_release_run_rel2.rst
+   * - rel2 top
+     - mctf_top, release run of commit 0c461b9 on the views of rel2 engine; databases identical to rel1's, ECO round dropped at its budget
+     - sign-off (full), SIGNOFF OPEN, slack, clocks and slew listed
+     - -109.7 (extracted)
+     - -5.07
+     - -56.3 at FF (4,934 hold buffers)
+     - 0 after 7 extra iterations
+     - 0 (584,758 stock markers)
+     - 24,199 after synthesis
+     - 7,437
+     - 26_release_run_rel2.rst
+   * - rel1 top eco, kept routes
+     - trial: ECO routing on rel1's routed top, second attempt keeping the first attempt's clean routes (4,466 nets) and routing 1,638
+     - detailed route of round 1, attempt 2, stopped after iteration 2
+     - -25.4 (round 1 repair, estimate)
+     - -0.05
+     - -3.3 (estimate)
+     - \-
+     - 4,434 (router, attempt 1), 15,774 (attempt 2)
+     - 1,488 cells changed
+     - \-
+     - 26_release_run_rel2.rst
