@@ -14,10 +14,10 @@ file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-sc
 **Release 1.0 is commit 0c461b9 (tag `v1.0`). The design is not signed off.** The release run
 rel2 (runs/26) is one `make signoff THREADS=12` on a clean clone of that commit with an empty
 `build/`. It built both levels from synthesis through routing, the ECO stage and the hand-off
-views in 2 hours 58 minutes, then signed them off and ran the project's own checks. Its databases
-are identical to those of run rel1 (runs/25), with the same final DEF and netlist at both
-levels. The engine gives **SIGNOFF PASS**,
-with setup +9.5 ps after the ECO stage rerouted 81 nets around 47,463 held ones. The top gives
+views in 2 hours 58 minutes, and with sign-off and the project's own checks took 4 hours 21
+minutes. Its databases are identical to those of run rel1 (runs/25), with the same final DEF
+and netlist at both levels. The engine gives **SIGNOFF PASS**, with setup +9.5 ps after the ECO
+stage rerouted 81 nets around 47,463 held ones. The top gives
 SIGNOFF OPEN, with setup (-109.7 ps), hold (-56.3 ps at FF), slew (973 pins), clock-pin slew and
 port skew listed in `signoff/pending`, and its ECO round was dropped unrouted at the stage's
 50-minute budget. Flat timing across both levels fails. RTL freeze is declared with the RTL of
@@ -138,8 +138,9 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 | `make cases` | regenerate `tests/cases` from the reference model |
 
 Build results go to `build/`, which may be a link to a cache folder. `make ci` runs its engine,
-top and layout parts side by side and took 9.5 minutes from a clean clone of commit 7821d62 on
-15 cores, beside a routing session on eight threads, and 12.4 minutes for commit 3602739.
+top and layout parts side by side. From a clean clone on 15 cores it took 8.0 minutes for
+commit 2a14ed9 on an otherwise idle machine, and 9.5 and 12.4 minutes for commits 7821d62 and
+3602739 while other runs shared the machine.
 
 ## Layout
 
