@@ -49,6 +49,7 @@ TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl fl
                        flow/top/post_cts.tcl flow/top/engine_clock.tcl flow/top/gated_clock_balance.tcl \
                        flow/top/south_clock.tcl flow/top/clock_pin_slew.tcl
 TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/pre_global_route.tcl flow/top/post_global_route.tcl \
+                       flow/top/route_clock_trim.tcl flow/common/test_mode_free.tcl flow/common/test_mode_held.tcl \
                        flow/top/layer_rc.tcl flow/top/net_names.tcl
 TOP_ECO_INPUTS       = $(ENGINE_ECO_INPUTS) flow/top/pre_global_route.tcl flow/top/layer_rc.tcl
 

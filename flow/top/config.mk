@@ -213,11 +213,17 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 # ----------------------------------------------------------------------------
 
-# Repair after global routing is left out. At the top, repair_design there
-# walks all 41,000 nets and had not finished after 26 minutes in a trial.
+# The flow's own repair after global routing is left out, because its
+# detailed placement would push new buffers out of the placement regions.
+# The hook after global routing trims the clock branches and repairs on the
+# global routes instead, with new buffers joining their regions.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/top/post_global_route.tcl
+
+# Delay of one strip trim cell at the slow corner, a first guess that the
+# trim's second pass replaces with the step it measured (ps)
+export TRIM_STRIP_STEP = 12
 
 # The lower row's channels keep a tenth of their M3 and M5 tracks, so that
 # the wires between the south strip and the spine cross on M7 over the
