@@ -387,3 +387,14 @@ produce the figure.
      - 1,488 cells changed
      - \-
      - 26_release_run_rel2.rst
+   * - r4
+     - mctf_top, flow of commit 9cc4d18 from rel2's tree stage, twelve threads: clock branches trimmed and repair on the global routes
+     - ECO stage (round dropped at its budget); finishing and sign-off not run
+     - -60.5 (extracted, ECO stage's first line)
+     - -0.74
+     - -19.8 (extracted, ECO stage's first line)
+     - 0
+     - 0 (router)
+     - 24,199 after synthesis
+     - \-
+     - 27_top_r4_route_trim.rst

@@ -24,6 +24,15 @@ port skew listed in `signoff/pending`, and its ECO round was dropped unrouted at
 commit 0a8f036, the changes since are listed in the specification (section 9.2), and the
 outline is fixed at 471.16 x 564.96 um.
 
+**Since release 1.0** (commit 9cc4d18, not yet a release): the top's hook after global routing
+trims the engines' and the south strip's clock branches on the global routes and repairs slew,
+setup and hold on global-route parasitics before detailed routing. The development run r4
+(runs/27), restarted from rel2's tree stage, reached the routed database with setup -60.5 ps
+(rel2 -109.7), hold -19.8 ps (rel2 -56.3), TNS -0.74 ns (rel2 -5.06) and 513 slew pins (rel2
+978), read on the ECO stage's extraction. Its finishing stage and sign-off did not run, so the
+table below still gives release 1.0's sign-off figures. The release run of commit 9cc4d18 from
+an empty build is the next step.
+
 ## Targets and results
 
 The following table gives each target with its measured figure. Every figure comes from the
@@ -83,7 +92,10 @@ run rel2, the engine grid in all eight placements at 1.25 times peak, the hand-o
 Open (each stands in `signoff/pending` with its figure):
 
 - Top setup -109.7 ps, hold -56.3 ps at FF, output hold -9.6 ps, slew on 973 pins, clock-pin
-  slew 119.8 ps and port skew 60.6 ps (runs rel1 and rel2). The failing setup endpoints are the column 0
+  slew 119.8 ps and port skew 60.6 ps (runs rel1 and rel2). Run r4 (commit 9cc4d18, runs/27)
+  brought the routed database to setup -60.5 ps, hold -19.8 ps and 513 slew pins before sign-off;
+  its worst setup paths are the dispatcher's, whose launch clock arrives through unbalanced split
+  branches of the long clock nets. The failing setup endpoints are the column 0
   read stage into `u_engine0` and `u_engine4`, dispatcher paths and the fan-out of the
   synchronous `core_reset_n` (runs/25 and runs/26). Three top runs have now missed these targets
   (r1, r2 and rel1, runs/24 and runs/25), each with a different fix, and the misses stay listed
