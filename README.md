@@ -152,7 +152,8 @@ Verilator 5, Icarus Verilog and Python 3 with NumPy.
 Build results go to `build/`, which may be a link to a cache folder. `make ci` runs its engine,
 top and layout parts side by side. From a clean clone on 15 cores it took 8.0 minutes for
 commit 2a14ed9 on an otherwise idle machine, and 9.5 and 12.4 minutes for commits 7821d62 and
-3602739 while other runs shared the machine.
+3602739 while other runs shared the machine, and 16.2 minutes for commit 9cc4d18 beside a
+twelve-thread flow run.
 
 ## Layout
 
