@@ -128,3 +128,31 @@ builds since hold a copy of the engine instead of a link.
 
 The release run of commit 9cc4d18 from an empty build (rel3) started in the session that
 recorded this run and did not finish before the session's end; section 6 gives how far it came.
+
+6 Run rel3 up to detailed routing
+=================================
+
+Run rel3 is ``make signoff THREADS=12`` on a clean clone of commit 9cc4d18 with an empty
+``build/``, started at 14:14. It shared the machine with a CI trial for its first 16 minutes.
+It was stopped in the top's detailed routing at the end of the session, so it is not a release
+run and gives no top sign-off. Its engine repeated rel2's ECO line and sign-off::
+
+  [INFO FLW-0997] ECO done at 13.2 min with round 1: setup 9.45, hold 2.35, was -35.56 and 1.53
+  SIGNOFF PASS mctf_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its top, from synthesis on rel3's engine views, repeated r4's hook to the last figure, so the
+flow gives r4's global routes from an empty build::
+
+  [INFO FLW-0906] u_engine1: -81.5 ps at the slow corner, 4 trim cells, -2.0 ps after them
+  [INFO FLW-0906] south_clock_root: -64.3 ps at the slow corner, 4 trim cells, +5.2 ps after them
+  [INFO FLW-0907] south strip of 724 registers at +5.2 ps and -7.3 ps of the mean at the slow and fast corners
+  [INFO FLW-0903] global routes before repair: setup -132.38, hold -28.58, setup tns -6129.76, 512 slew and 0 capacitance violations
+  [INFO RSZ-0038] Inserted 350 buffers in 229 nets.
+  [INFO RSZ-0094] Found 104 endpoints with setup violations.
+  [INFO RSZ-0046] Found 717 endpoints with hold violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 18 hold buffers.
+  [INFO FLW-0903] global routes after repair: setup -3.46, hold -6.30, setup tns -8.77, 7 slew and 0 capacitance violations
+
+Hold repair on the global routes inserted 18 buffers for 717 endpoints and stopped short of its
+margin (RSZ-0064); why it stops there was not diagnosed and stays open.

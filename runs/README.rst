@@ -389,7 +389,7 @@ produce the figure.
      - 26_release_run_rel2.rst
    * - r4
      - mctf_top, flow of commit 9cc4d18 from rel2's tree stage, twelve threads: clock branches trimmed and repair on the global routes
-     - ECO stage (round dropped at its budget); finishing and sign-off not run
+     - ECO stage (round dropped at its budget); finishing and sign-off not run; rel3 repeated its global routes from an empty build
      - -60.5 (extracted, ECO stage's first line)
      - -0.74
      - -19.8 (extracted, ECO stage's first line)

@@ -31,7 +31,9 @@ setup and hold on global-route parasitics before detailed routing. The developme
 (rel2 -109.7), hold -19.8 ps (rel2 -56.3), TNS -0.74 ns (rel2 -5.06) and 513 slew pins (rel2
 978), read on the ECO stage's extraction. Its finishing stage and sign-off did not run, so the
 table below still gives release 1.0's sign-off figures. The release run of commit 9cc4d18 from
-an empty build is the next step.
+an empty build is the next step: run rel3 (runs/27, section 6) repeated the engine's SIGNOFF
+PASS and r4's global-route figures exactly from an empty build, and was stopped in the top's
+detailed routing at the end of its session.
 
 ## Targets and results
 
