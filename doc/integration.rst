@@ -80,7 +80,7 @@ gives their periods.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's clock
 tree may treat each clock pin as ideal. Inside the block ``clk`` reaches the top's registers at
-about 931 ps at SS (the mean at the port registers in the sign-off of run rel1), and each
+about 939 ps at SS (the mean at the port registers in the sign-off of the release run rel4), and each
 engine's view carries its own insertion delay as clock-tree paths of 353 and 423 ps at SS (run
 rel1).
 
@@ -169,15 +169,15 @@ engine placements measured.
      - VDD 2.2 mV (0.32%), VSS 2.1 mV (0.30%)
      - rel1 engine sign-off
    * - Block power at the workload, TT
-     - 394.0 mW
-     - rel1 top sign-off
+     - 394.2 mW
+     - rel4 top sign-off
    * - Top static IR drop at the workload, from the bumps
-     - VDD 9.51 mV (1.36%), VSS 5.34 mV (0.76%), within the 1.8% share
-     - rel1 top sign-off
+     - VDD 9.31 mV (1.33%), VSS 5.43 mV (0.78%), within the 1.8% share
+     - rel4 top sign-off
    * - Worst engine placement at 1.25 times peak, top and engine drops added
      - ``u_engine5`` VDD 9.01 mV (1.43%), ``u_engine6`` VSS 7.60 mV (1.21%), against 3% of 0.63 V
        (18.9 mV)
-     - ir-placements on run rel1 (runs/25)
+     - ir-placements on run rel4 (runs/28)
 
 The IR maps at 1.25 times peak are ``runs/ir_engine_VDD.png``, ``runs/ir_engine_VSS.png``,
 ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png``.
@@ -316,16 +316,15 @@ peak power are handed over with the views.
 The design is not signed off. The following items are open, and the README and the sign-off
 configuration's open items give each with its figure.
 
-- The engine of the release run rel2 is signed off (SIGNOFF PASS), and the views (section 8)
-  carry it. Run rel1 built the same databases, so the figures above that name rel1 hold for
-  release 1.0.
-- The top of the release run rel2 misses setup by 109.7 ps, hold by 56.3 ps at FF, output hold on 72
-  ``axi_wdata`` endpoints by 9.6 ps, slew on 973 pins, clock-pin slew (119.8 ps at TT) and port
-  skew (60.6 ps against 45.5 ps at the south strip).
-- Flat timing across both levels fails on the release run rel2, with setup -156.7 ps at SS and
-  hold -58.6 ps at FF. Its hold figures agree with the top's sign-off within about 10 ps. Its
-  setup into the engines is worse than the sign-off on the engine's views, by 115 ps on
-  ``cfg_valid`` into ``u_engine0``. Each input pin of the engine's Liberty view has one setup
+- The engine of the release run rel4 is signed off (SIGNOFF PASS), and the views (section 8)
+  carry it. Runs rel1 and rel2 gave the same engine figures, so the figures above that name rel1
+  hold for it.
+- The top of the release run rel4 misses setup by 60.5 ps at SS, hold by 19.8 ps at FF, slew on
+  513 pins and clock-pin slew (120.6 ps at TT). Its port skew is within the limit.
+- Flat timing across both levels fails on the release run rel4, with setup -67.6 ps at SS and
+  hold -19.8 ps at FF. Its hold figures agree with the top's sign-off. Its setup into the
+  engines is worse than the sign-off on the engine's views, on ``cfg_valid`` and
+  ``mbist_start`` into ``u_engine0``. Each input pin of the engine's Liberty view has one setup
   value, whatever the slew at the pin, so a top that drives an engine input slowly is timed
   optimistically on the views. Integration should time across the engines flat, with both
   levels' SPEF.

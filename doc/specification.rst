@@ -1108,27 +1108,46 @@ registers (883 against 951 ps at SS). The tree stage had the strip and the other
 0.4 ps of each other. On the routed database the builder's register tree is about 76 ps later than
 the tree stage's estimate, the engine pins are on average about 43 ps later than theirs, and the
 south strip is about 9 ps later. ``u_engine1`` is 38 to 57 ps earlier than the other engines
-(483 ps against 522 to 541 ps at SS). Sign-off, on its own extraction, puts the mean at the top's
+(483 ps against 522 to 541 ps at SS).
+
+The flow therefore trims the branches again on the global routes, before detailed routing. It
+delays each engine's clock pin with ``BUFx12`` cells up to the mean register arrival at SS less
+the engine view's midpoint insertion delay, and the south strip's root with ``BUFx12_SL`` cells
+up to the mean of all registers at SS and FF, in two passes, each followed by detailed placement
+and incremental global routing. In the release run rel4 this took ``u_engine1`` from 81.5 ps
+early to 2.0 ps early and the south strip from 64.3 ps early to 5.2 ps late at SS (7.3 ps early
+at FF), with 20 cells in all (runs/27 and runs/28). Sign-off, on its own extraction, puts the mean at the top's
 ``clk`` registers at 931 ps at SS, 721 ps at TT and 602 ps at FF, and the port budgets count from
-that mean. The following table gives the clock figures of the sign-off of run rel1.
+that mean. The following table gives the clock figures of the sign-offs of run rel1 and of the
+release run rel4, whose flow trims the engines' and the south strip's branches on the global
+routes (runs/27 and runs/28).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run rel1
+     - Run rel4
      - Limit
    * - Port skew of ``clk`` at SS, worst port register against the mean
      - 60.6 ps (``u_reader.port_rdata[152]``, 497 of 501 port registers over)
+     - 30.8 ps (``u_writer.port_berror``, none over)
      - 45.5 ps
    * - Port skew of ``clk`` at TT and FF
      - 60.5 and 60.2 ps (``u_writer.u_w_port.out_data[59]``, 485 and 441 over)
+     - 22.2 and 17.2 ps (``u_writer.port_bvalid``, none over)
      - 45.5 ps
    * - Port skew of ``pclk`` and ``jtag_tck`` at SS
      - 39.1 and 20.2 ps
+     - 40.9 and 20.0 ps
      - 250 ps and 1 ns
+   * - Mean ``clk`` arrival at the port registers, SS, TT and FF
+     - 931, 721 and 602 ps
+     - 939, 727 and 607 ps
+     - \-
    * - Clock pin slew at TT
      - 119.8 ps (``u_dispatcher.g_base[4].base[1]``, 28 of 6,572 pins over)
+     - 120.6 ps (the same pin, 26 of 6,572 pins over)
      - 60 ps
 
 The latency is set by distance. An engine pin lies up to 562 um of wire from the ``clk`` pin, so its
@@ -1282,7 +1301,11 @@ the cell counts and utilizations name their run. The release run rel2 of release
 same databases as run rel1, with the same final DEF and netlist at both levels, so every figure
 named for run rel1 holds for release 1.0. In run rel1 the engine's final database is that
 of its ECO round, which changed 15 cells and rerouted 81 nets. The top's final database is its
-routed one, because its ECO round was dropped unrouted at the stage's time budget.
+routed one, because its ECO round was dropped unrouted at the stage's time budget. The release run
+rel4 (commit c988454) built the same engine, with the same sign-off figures, and changed the top
+from global routing on, where its clock branches are trimmed and its repair runs on the global
+routes. The top's figures below that name run rel1 are therefore those of release 1.0, and
+section 9 gives rel4's.
 
 7.1 Engine
 ----------
@@ -1902,9 +1925,9 @@ on VDD (``u_engine5``) and 11.3 mV on VSS (``u_engine6``), within 18.9 mV.
 ==================
 
 The following table gives the targets that every level is signed off against, with the state of
-each, from the sign-off of run rel1, which the release run rel2 repeated with identical
-databases and figures. The engine is signed off (SIGNOFF PASS). The top is not, and its misses
-are listed below.
+each, from the sign-offs of the release run rel4 (runs/28). The engine is signed off (SIGNOFF
+PASS), with the same figures as in runs rel1 and rel2. The top is not, and its misses are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -1914,12 +1937,12 @@ are listed below.
      - State
    * - Timing corners
      - Setup and hold at SS 0.63 V 100 C, hold also at FF 0.77 V 0 C, 5% OCV early and late
-     - Engine, extracted: setup +9.5 ps at SS, hold +3.9 ps at FF (run rel1). Top, extracted:
-       setup -109.7 ps at SS on the column 0 read stage, dispatcher paths and the core reset's
-       fan-out, hold -56.3 ps at FF on scan paths across the spine (run rel1)
+     - Engine, extracted: setup +9.5 ps at SS, hold +3.9 ps at FF. Top, extracted: setup
+       -60.5 ps at SS on 23 endpoints, 18 of them inside the dispatcher, hold -19.8 ps at FF on
+       scan paths from the read generators into the dispatcher (run rel4)
    * - Power and IR corner
      - TT 0.70 V
-     - Engine 47.8 mW on the sustained workload; top 394.0 mW, the engines counted at 47.8 mW each (run rel1)
+     - Engine 47.8 mW on the sustained workload; top 394.2 mW, the engines counted at 47.8 mW each (run rel4)
    * - Clocks
      - As in section 5.1
      - Constrained
@@ -1931,7 +1954,7 @@ are listed below.
      - Constrained
    * - Port budgets
      - Section 9.1
-     - Engine's port skew 25.6 ps at SS; top 60.6 ps at SS against 45.5 ps (run rel1)
+     - Engine's port skew 25.6 ps at SS; top 30.8 ps at SS against 45.5 ps (run rel4)
    * - Modes
      - ``func`` and ``shift``, full scan and clock gating throughout
      - Both modes constrained. The shift simulation passes through all 18 chains (section 6.1)
@@ -1940,7 +1963,7 @@ are listed below.
      - Engine 11.9% SLVT after routing (floorplan check on run engine-route)
    * - Static IR
      - 3% per rail at 1.25 times peak, 0.6% engine and 1.8% top at workload power
-     - Engine 0.32%; top 1.36% VDD, 0.76% VSS (run rel1). Worst placement at 1.25 times peak
+     - Engine 0.32%; top 1.33% VDD, 0.78% VSS (run rel4). Worst placement at 1.25 times peak
        9.01 mV against 18.9 mV (section 8)
    * - Utilization
      - 53% in the engines, 58% for the top's logic
@@ -1950,7 +1973,7 @@ are listed below.
      - 11 um
    * - Routing layers
      - Engine M1 to M6, top M1 to M7, M8 and M9 power only
-     - Engine routed on M2 to M6; top routed on M2 to M7 (run rel1)
+     - Engine routed on M2 to M6; top routed on M2 to M7 (run rel4)
    * - Cells
      - Engine at most 48,000, top's own logic at most 30,000
      - Section 1.2
@@ -1959,7 +1982,7 @@ are listed below.
      - Section 4.3
    * - DRC, LVS, antennas
      - No class of error beyond a stock block's
-     - Engine clean (ASAP7 has no antenna rules); top clean in the 548 of 2,736 windows that the check draws (run rel1)
+     - Engine clean (ASAP7 has no antenna rules); top clean in the 548 of 2,736 windows that the check draws (run rel4)
    * - Outline
      - Rectangle, height to width 1.2
      - 471.16 x 564.96 um, fixed at RTL freeze (section 7.2)

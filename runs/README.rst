@@ -398,3 +398,25 @@ produce the figure.
      - 24,199 after synthesis
      - \-
      - 27_top_r4_route_trim.rst
+   * - rel4 engine
+     - mctf_engine, release run of commit c988454 from an empty build, twelve threads; the same sign-off figures as rel2
+     - sign-off (full), SIGNOFF PASS
+     - +9.5 (extracted)
+     - 0
+     - +3.9 at FF (2,321 hold buffers)
+     - 0 after 3 extra iterations
+     - 0 (27,818 stock markers)
+     - 44,384 after synthesis
+     - 6,528
+     - 28_release_run_rel4.rst
+   * - rel4 top
+     - mctf_top, release run of commit c988454 on the views of rel4 engine: clock branches trimmed and repair on global routes, ECO round dropped at its budget
+     - sign-off of the release run stopped (out of memory); full sign-off of its databases, SIGNOFF OPEN, slack, clocks and electrical listed
+     - -60.5 (extracted)
+     - -0.74
+     - -19.8 at FF (4,934 hold buffers at the tree, 18 on global routes)
+     - 0 after 7 extra iterations
+     - 0 (586,101 stock markers)
+     - 24,199 after synthesis
+     - 7,588
+     - 28_release_run_rel4.rst
