@@ -129,11 +129,11 @@ The sign-off with ``--record`` ended::
   fail slew/func/SS: 513 pins over; worst _30260_/B1 0.4797 ns (at most 0.32), _30218_/B1 0.4411 ns (at most 0.32)
   fail slew/func/TT: 120.62 ps (at most 60), u_dispatcher.g_base[4].base[1]$_DFF_P_/CLK; 26 of 6572 pins over
 
-The report gives port skew at SS as ``0.030784 ns (at most 0.04545), u_writer.port_berror$_DFF_P_/CLK
-at 0.9696, mean 0.9388; 0 of 501 port registers over``. Port skew, open in every earlier top run, passes at
-every corner, so its row in ``signoff/pending`` failed
-as a row with nothing under it, and was removed. The following table compares the sign-off
-with that of the release run rel2.
+The report gives port skew at SS as ``0.030784 ns (at most 0.04545),
+u_writer.port_berror$_DFF_P_/CLK at 0.9696, mean 0.9388; 0 of 501 port registers over``. Port
+skew, open in every earlier top run, passes at every corner, so its row in ``signoff/pending``
+failed as a row with nothing under it, and was removed. The following table compares the
+sign-off with that of the release run rel2.
 
 .. list-table::
    :header-rows: 1
