@@ -884,6 +884,79 @@ module mctf_top_tb;
 
     // One more frame counts as the first after presetn
     run_frame(1, "after presetn");
+
+    restart_after_presetn();
+  endtask
+
+  // A START written at once after presetn reaches clk while the discarded
+  // snapshot is still being read. Its frame must take the whole reset table,
+  // not the entries that the discarded snapshot sent before presetn.
+  task automatic restart_after_presetn();
+    localparam logic [15:0] CURRENT   = 16'h0030;
+    localparam logic [15:0] REFERENCE = 16'h4038;
+    localparam logic [15:0] VARIANCE  = 16'h0100;
+    int            reference_buffer;
+    int            current_buffer;
+    int            output_buffer [3];
+    logic [15:0]   filtered;
+    sample_array_t plane;
+    logic [31:0]   ignored;
+    bit            error;
+
+    // Uniform planes, so the output does not depend on the vectors
+    memory_clear();
+    reference_buffer = buffer_create(0, 40'h0, REFERENCE);
+    current_buffer   = buffer_create(0, base_of(0), CURRENT);
+    for (int scale = 0; scale < 3; scale++) begin
+      output_buffer[scale] = buffer_create(scale, base_of(5 + scale), 16'hDEAD);
+    end
+    roles_clear();
+    role_set(PLANE_REF_L0, reference_buffer);
+    role_set(PLANE_REF_L2, reference_buffer);
+    role_set(PLANE_REF, reference_buffer);
+    role_set(PLANE_CUR, current_buffer);
+    for (int scale = 0; scale < 3; scale++) begin
+      role_set(PLANE_OUT + scale, output_buffer[scale]);
+    end
+    filtered = blend_pixel(CURRENT, REFERENCE, 16'h0000);
+    for (int scale = 0; scale < 3; scale++) begin
+      plane = new[scale_samples(scale) * scale_lines(scale)];
+      foreach (plane[i]) begin
+        plane[i] = scale == 0 ? filtered : {4'd0, filtered[11:0]};
+      end
+      expect_plane(PLANE_OUT + scale, plane, -1);
+    end
+    u_memory.retirement_restart();
+
+    // Discarded frame, with a table under which its pixels would blend
+    apb_write(REG_FRAME_SIZE, (32'(block_rows) << 16) | 32'(blocks_per_row));
+    for (int p = 0; p < 7; p++) begin
+      apb_write(REG_BASE + 12'(4 * p), 32'(plane_base(p) >> 12));
+    end
+    for (int k = 0; k < 64; k++) begin
+      apb_write(REG_NOISE + 12'(4 * k), 32'(VARIANCE));
+    end
+    apb_write(REG_CTRL, enables | CTRL_START);
+
+    // presetn covers the second pclk edge after START, once the first table
+    // entries have been read
+    @(posedge pclk);
+    #1.1;
+    presetn = 1'b0;
+    @(posedge pclk);
+    #(SKEW) presetn = 1'b1;
+    frames_counted = 0;
+
+    // Six writes back to back, the least that a frame with a reference needs
+    // after presetn. The reference planes stay at base 0.
+    apb_transfer(1, REG_FRAME_SIZE, (32'(block_rows) << 16) | 32'(blocks_per_row), ignored, error);
+    apb_transfer(1, REG_BASE + 12'(4 * PLANE_CUR), 32'(plane_base(PLANE_CUR) >> 12), ignored, error);
+    for (int scale = 0; scale < 3; scale++) begin
+      apb_transfer(1, REG_BASE + 12'(4 * (PLANE_OUT + scale)), 32'(plane_base(PLANE_OUT + scale) >> 12), ignored, error);
+    end
+    apb_transfer(1, REG_CTRL, enables | CTRL_START, ignored, error);
+    wait_taken("restart after presetn");
+    finish_frame("restart after presetn", 0, frame_limit());
   endtask
 
   // Shifts broken by Pause-IR and Pause-DR, and updates straight from Capture through Pause
