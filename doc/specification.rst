@@ -1292,6 +1292,46 @@ figures are in the run record Memory BIST and TAP on the final netlists.
 Each SRAM model also counts its accesses. In every run each word of every SRAM, 7 in the engine
 and 56 in the top, was written five times and read five times for each BIST run.
 
+6.3 Surviving mutants
+---------------------
+
+Sign-off plants mutants in the RTL and runs the benches on each. The following table gives each
+mutant that survived in the release run rel4 and what became of it. Each of the five left without
+a test was checked by a scratch copy of the RTL with an assertion on the invariant named, over the
+ten engine bench runs and the top's ``bist`` and ``rst_clk`` runs. That copy is not part of the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``mctf_blend``: ``out_word == 6'd63`` held at 1 in ``done``
+     - No test. An output word is written 6 cycles after its pixel is issued, and the drain state
+       starts at least 8 cycles after word 62's last pixel, so word 63 is the only word written
+       in the drain.
+   * - ``mctf_engine``: ``!local_rst_n`` inverted in the search clock gate's enable
+     - No test. The search datapath clock then runs in every cycle out of reset, which costs only
+       power. The datapath's valid flags are clear whenever a reset arrives with the search idle.
+   * - ``mctf_dispatcher``: BIST hold-off of 5 cycles in place of 7
+     - No test. The hold-off must outlast the 3-cycle loop in which a new start clears the
+       engines' done flags, and 5 cycles do, so every BIST run starts and ends on the same cycle.
+   * - ``mctf_engine_config``: ``band_origin[0]`` held at 1 in ``band_span``
+     - No test. The sum is even when ``band_origin[0]`` is 0, so adding 1 never carries into
+       bits 7 to 4, the only bits used.
+   * - ``mctf_dispatcher``: ``start_snapshot`` inverted in the idle state's ``step``
+     - Caught by the top bench's ``rst_apb`` test since the release run. A START written at once
+       after ``presetn`` must filter with the whole reset noise table. With the mutant applied by
+       hand the snapshot begins at noise step 8, and the bench reports 336 errors.
+   * - ``mctf_block_sequencer``: ``coarse_ahead_of_search < 3'd2`` held at 1
+     - No test. The pyramid never runs more than two blocks ahead of the search, so the term is
+       never the only one false in a frame with a reference, and ``coarse_go`` is off in a frame
+       without one.
+
+The new ``rst_apb`` check relies on the bench's fixed clock phases. The new START reaches ``clk``
+about 5 cycles before the discarded snapshot ends, so a change to the clock offsets or to the APB
+timing of the bench can lose it. The sign-off's mutant check has not been run with the new test.
+
 7 Floorplan
 ===========
 

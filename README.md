@@ -128,6 +128,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The engine's insertion delay holds about 220 ps of delay buffers that balance the register
   tree against the clock gates' branches (specification, section 5.4).
 - The four-state check judges `axi_wlast` only while `axi_wvalid` is not 0.
+- Six mutants survived the release run's mutant checks, within their thresholds. One now fails
+  the top bench, and five change nothing that a port or register shows (specification, section
+  6.3). The mutant check has not been run since that test was added.
 - Cell counts: the engine is 1.9 times the requirements' estimate of 24,000 cells at the
   smallest lane count, and the plan was corrected to 45,000 (runs/01). The top's own logic is
   22,699 cells against the plan's 22,000.
