@@ -1320,9 +1320,12 @@ repository.
      - No test. The sum is even when ``band_origin[0]`` is 0, so adding 1 never carries into
        bits 7 to 4, the only bits used.
    * - ``mctf_dispatcher``: ``start_snapshot`` inverted in the idle state's ``step``
-     - Caught by the top bench's ``rst_apb`` test since the release run. A START written at once
-       after ``presetn`` must filter with the whole reset noise table. With the mutant applied by
-       hand the snapshot begins at noise step 8, and the bench reports 336 errors.
+     - Open. Since the release run the top bench's ``rst_apb`` test writes a START at once after
+       ``presetn``, whose frame must filter with the whole reset noise table. With the mutation
+       applied by hand to the RTL (the snapshot then begins at noise step 8) the bench reports 336
+       errors. The sign-off's own mutant, which it plants in the synthesized logic, still survives
+       (CI trial of the commit that added the test): under it that frame ends 28 cycles earlier
+       with the correct output, so the test does not reach the mutant's effect.
    * - ``mctf_block_sequencer``: ``coarse_ahead_of_search < 3'd2`` held at 1
      - No test. The pyramid never runs more than two blocks ahead of the search, so the term is
        never the only one false in a frame with a reference, and ``coarse_go`` is off in a frame
@@ -1330,7 +1333,8 @@ repository.
 
 The new ``rst_apb`` check relies on the bench's fixed clock phases. The new START reaches ``clk``
 about 5 cycles before the discarded snapshot ends, so a change to the clock offsets or to the APB
-timing of the bench can lose it. The sign-off's mutant check has not been run with the new test.
+timing of the bench can lose it. Its frame reads only the first noise entry, so a snapshot that
+loses later entries passes it.
 
 7 Floorplan
 ===========

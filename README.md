@@ -32,6 +32,8 @@ clock branches on the global routes and repairs slew, setup and hold on global-r
 before detailed routing (commit 9cc4d18, runs/27). Against release 1.0 this took setup from
 -109.7 to -60.5 ps, hold at FF from -56.3 to -19.8 ps, the slew count from 973 to 513 pins, and
 port skew from 60.6 ps to within its limit.
+The commits after c988454 change the documents, the recorded figures, the open items and one
+test of the top bench (specification, section 6.3), and no RTL, constraint or flow script.
 
 ## Targets and results
 
@@ -128,9 +130,10 @@ Open (each stands in `signoff/pending` with its figure):
 - The engine's insertion delay holds about 220 ps of delay buffers that balance the register
   tree against the clock gates' branches (specification, section 5.4).
 - The four-state check judges `axi_wlast` only while `axi_wvalid` is not 0.
-- Six mutants survived the release run's mutant checks, within their thresholds. One now fails
-  the top bench, and five change nothing that a port or register shows (specification, section
-  6.3). The mutant check has not been run since that test was added.
+- Six mutants survived the release run's mutant checks, within their thresholds. Five change
+  nothing that a port or register shows. The sixth, in the dispatcher's noise snapshot, still
+  survives a new top bench test that catches the same fault applied by hand to the RTL, so it
+  needs a better test (specification, section 6.3).
 - Cell counts: the engine is 1.9 times the requirements' estimate of 24,000 cells at the
   smallest lane count, and the plan was corrected to 45,000 (runs/01). The top's own logic is
   22,699 cells against the plan's 22,000.
