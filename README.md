@@ -164,7 +164,8 @@ Build results go to `build/`, which may be a link to a cache folder. `make ci` r
 top and layout parts side by side. From a clean clone on 15 cores it took 8.0 minutes for
 commit 2a14ed9 on an otherwise idle machine, and 9.5 and 12.4 minutes for commits 7821d62 and
 3602739 while other runs shared the machine, and 16.2 minutes for commit 9cc4d18 beside a
-twelve-thread flow run.
+twelve-thread flow run. Commits b26c526 and 469c924 took 8.0 and 7.7 minutes, rc 0, on an
+otherwise idle machine.
 
 ## Layout
 
