@@ -1155,10 +1155,16 @@ module mctf_top_tb;
     frame_exactly_once("frame 4");
   endtask
 
-  // The first frame starts from a zero table. The real entries below SPLIT are written
-  // before START and the rest right after it, so the first of those meets the snapshot.
+  // The first frame starts from a zero table. The odd entries are written
+  // before START and the even ones right after it, so the first of those
+  // meets the snapshot, and both kinds stand in every part of the table. The
+  // second frame must then take every entry new, the first ones too, which a
+  // snapshot that skips its first steps would leave old.
+  function automatic bit before_start(int k);
+    return k % 2 == 1;
+  endfunction
+
   task automatic test_snapshot();
-    localparam int SPLIT = 24;
     logic [31:0] ignored;
     bit          error;
     int          held;
@@ -1170,14 +1176,19 @@ module mctf_top_tb;
     setup_case("pan");
     frame_roles(1);
     program_registers(0);
-    for (int k = 0; k < SPLIT; k++) begin
-      apb_write(REG_NOISE + 12'(4 * k), 32'(noise_table[k]));
+    for (int k = 0; k < 64; k++) begin
+      if (before_start(k)) begin
+        apb_write(REG_NOISE + 12'(4 * k), 32'(noise_table[k]));
+      end
     end
     check_data = 0;
     start_frame();
     held    = 0;
     longest = 0;
-    for (int k = SPLIT; k < 64; k++) begin
+    for (int k = 0; k < 64; k++) begin
+      if (before_start(k)) begin
+        continue;
+      end
       @(posedge pclk);
       apb_transfer(1, REG_NOISE + 12'(4 * k), 32'(noise_table[k]), ignored, error);
       held    += apb_wait > 0;
@@ -1208,10 +1219,10 @@ module mctf_top_tb;
     for (int k = 0; k < 64; k++) begin
       decided_new += status[k] == 2;
       decided_old += status[k] == 1;
-      if (k < SPLIT && status[k] == 1) begin
+      if (before_start(k) && status[k] == 1) begin
         fail("snapshot table", $sformatf("entry %0d, written before START, took the old value", k));
       end
-      if (k >= SPLIT && status[k] == 2) begin
+      if (!before_start(k) && status[k] == 2) begin
         fail("snapshot table", $sformatf("entry %0d, written after START, took effect in the same frame", k));
       end
     end
