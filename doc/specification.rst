@@ -1320,21 +1320,26 @@ repository.
      - No test. The sum is even when ``band_origin[0]`` is 0, so adding 1 never carries into
        bits 7 to 4, the only bits used.
    * - ``mctf_dispatcher``: ``start_snapshot`` inverted in the idle state's ``step``
-     - Open. Since the release run the top bench's ``rst_apb`` test writes a START at once after
-       ``presetn``, whose frame must filter with the whole reset noise table. With the mutation
-       applied by hand to the RTL (the snapshot then begins at noise step 8) the bench reports 336
-       errors. The sign-off's own mutant, which it plants in the synthesized logic, still survives
-       (CI trial of the commit that added the test): under it that frame ends 28 cycles earlier
-       with the correct output, so the test does not reach the mutant's effect.
+     - Caught by the top bench's ``snapshot`` test, as changed after the release runs (mutant
+       check of that commit, runs/29). In the synthesized logic the mutation leaves ``step``
+       unchanged in the idle state, so every snapshot after the first one since the ``clk`` reset
+       begins at noise step 8 and the engines keep entries 0 to 7 of that first snapshot. The
+       test's first frame now takes the odd noise entries new and the even ones old (written
+       before and after START), so its second frame, which must take every entry new, filters
+       with the old entries 4 and 6 under the mutant and fails. The ``rst_apb`` test's restart
+       frame did not reach it, because its pixels read only entry 0, which gives the same result
+       under the first frame's table and the reset table.
    * - ``mctf_block_sequencer``: ``coarse_ahead_of_search < 3'd2`` held at 1
      - No test. The pyramid never runs more than two blocks ahead of the search, so the term is
        never the only one false in a frame with a reference, and ``coarse_go`` is off in a frame
        without one.
 
-The new ``rst_apb`` check relies on the bench's fixed clock phases. The new START reaches ``clk``
-about 5 cycles before the discarded snapshot ends, so a change to the clock offsets or to the APB
-timing of the bench can lose it. Its frame reads only the first noise entry, so a snapshot that
-loses later entries passes it.
+The ``rst_apb`` restart check relies on the bench's fixed clock phases. The new START reaches
+``clk`` about 5 cycles before the discarded snapshot ends, so a change to the clock offsets or to
+the APB timing of the bench can lose it. Its frame reads only the first noise entry, so a snapshot
+that loses later entries passes it. The ``snapshot`` test judges each entry that the pixels of its
+case decide, entries 3 to 39 and 42, where those pixels come out differently under the old and the
+new value, and not the others.
 
 7 Floorplan
 ===========
