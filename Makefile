@@ -47,7 +47,8 @@ TOP_PLACE_INPUTS     = $(ENGINE_PLACE_INPUTS) flow/top/pre_resize.tcl flow/top/p
                        flow/top/port_buffers.tcl
 TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl flow/top/pre_cts.tcl \
                        flow/top/post_cts.tcl flow/top/engine_clock.tcl flow/top/gated_clock_balance.tcl \
-                       flow/top/south_clock.tcl flow/top/clock_pin_slew.tcl
+                       flow/top/south_clock.tcl flow/top/clock_pin_slew.tcl \
+                       flow/top/clock_net_groups.tcl
 TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/pre_global_route.tcl flow/top/post_global_route.tcl \
                        flow/top/route_clock_trim.tcl flow/common/test_mode_free.tcl flow/common/test_mode_held.tcl \
                        flow/top/layer_rc.tcl flow/top/net_names.tcl

@@ -196,6 +196,15 @@ export SOUTH_CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_R BUFx12_ASAP7_75t_SL
 export CLOCK_PIN_SLEW        = 50
 export CLOCK_PIN_SLEW_BUFFER = BUFx12_ASAP7_75t_L
 
+# Above 0, register clock nets whose register pins span more than this
+# half-perimeter (um) are split into groups of at most this span, each with
+# a buffer of its own (flow/top/clock_net_groups.tcl). Placement estimates
+# of such nets fall short of their global routes: in run rel4 the split nets
+# of the dispatcher's base registers, 80 to 85 um long, read 45 ps on
+# estimates and 114 ps on global routes. Trial t1 (runs/30) used 40; the
+# release runs use 0, the far-load split of clock_pin_slew.tcl.
+export CLOCK_NET_SPAN ?= 0
+
 # The tree's nets get no non-default rule. With the builder's double-spaced
 # nets, global routing stopped at once on one gcell edge beside the
 # keep-out (GRT-0229, usage 3614 against 3400), and went on once the rules

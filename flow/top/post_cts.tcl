@@ -17,7 +17,13 @@ set hook_folder [file dirname [file normalize [info script]]]
 source $hook_folder/engine_clock.tcl
 source $hook_folder/gated_clock_balance.tcl
 source $hook_folder/south_clock.tcl
-source $hook_folder/clock_pin_slew.tcl
+# CLOCK_NET_SPAN > 0 splits register clock nets into compact groups
+# (trial t1, runs/30); 0 keeps the far-load split of the release runs
+if {$::env(CLOCK_NET_SPAN) > 0} {
+  source $hook_folder/clock_net_groups.tcl
+} else {
+  source $hook_folder/clock_pin_slew.tcl
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(MCTF_SDC)
