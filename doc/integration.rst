@@ -317,7 +317,8 @@ The design is not signed off. The following items are open, and the README and t
 configuration's open items give each with its figure.
 
 - The engine of the release run rel4 is signed off (SIGNOFF PASS), and the views (section 8)
-  carry it. Runs rel1 and rel2 gave the same engine figures, so the figures above that name rel1
+  carry it. The release run rel5 built the same databases at both levels and gave the same
+  sign-off figures, every sign-off inside one ``make signoff`` (runs/29). Runs rel1 and rel2 gave the same engine figures, so the figures above that name rel1
   hold for it.
 - The top of the release run rel4 misses setup by 60.5 ps at SS, hold by 19.8 ps at FF, slew on
   513 pins and clock-pin slew (120.6 ps at TT). Its port skew is within the limit.

@@ -1296,10 +1296,10 @@ and 56 in the top, was written five times and read five times for each BIST run.
 ---------------------
 
 Sign-off plants mutants in the RTL and runs the benches on each. The following table gives each
-mutant that survived in the release run rel4 and what became of it. Each of the five left without
-a test was checked by a scratch copy of the RTL with an assertion on the invariant named, over the
-ten engine bench runs and the top's ``bist`` and ``rst_clk`` runs. That copy is not part of the
-repository.
+mutant that survived in the release runs rel4 and rel5 and what became of it. Each of the five
+left without a test was checked by a scratch copy of the RTL with an assertion on the invariant
+named, over the ten engine bench runs and the top's ``bist`` and ``rst_clk`` runs. That copy is
+not part of the repository.
 
 .. list-table::
    :header-rows: 1
@@ -1974,9 +1974,10 @@ on VDD (``u_engine5``) and 11.3 mV on VSS (``u_engine6``), within 18.9 mV.
 ==================
 
 The following table gives the targets that every level is signed off against, with the state of
-each, from the sign-offs of the release run rel4 (runs/28). The engine is signed off (SIGNOFF
-PASS), with the same figures as in runs rel1 and rel2. The top is not, and its misses are listed
-below.
+each, from the sign-offs of the release run rel4 (runs/28). The release run rel5 (runs/29),
+whose commit has rel4's RTL, constraints and flow, gave the same figures at both levels inside
+one ``make signoff``. The engine is signed off (SIGNOFF PASS), with the same figures as in runs
+rel1 and rel2. The top is not, and its misses are listed below.
 
 .. list-table::
    :header-rows: 1

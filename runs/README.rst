@@ -420,3 +420,36 @@ produce the figure.
      - 24,199 after synthesis
      - 7,588
      - 28_release_run_rel4.rst
+   * - rel5 engine
+     - mctf_engine, release run of commit a8f449f from an empty build, twelve threads; the same sign-off figures as rel4
+     - sign-off (full), SIGNOFF PASS
+     - +9.5 (extracted)
+     - 0
+     - +3.9 at FF (2,321 hold buffers)
+     - 0 after 3 extra iterations
+     - 0 (27,818 stock markers)
+     - 44,384 after synthesis
+     - 6,528
+     - 29_release_run_rel5.rst
+   * - rel5 top
+     - mctf_top, release run of commit a8f449f on the views of rel5 engine, the flow of rel4; every sign-off inside the one ``make signoff``
+     - sign-off (full) inside the release run, SIGNOFF OPEN, slack, clocks and electrical listed
+     - -60.5 (extracted)
+     - -0.74
+     - -19.8 at FF (4,934 hold buffers at the tree, 18 on global routes)
+     - 0 after 7 extra iterations
+     - 0 (586,101 stock markers)
+     - 24,199 after synthesis
+     - 7,588
+     - 29_release_run_rel5.rst
+   * - t1
+     - mctf_top, trial from rel4's placement with CLOCK_NET_SPAN 40 (register clock nets split into groups of at most 40 um), four threads
+     - detailed routing, measured by extraction outside the sign-off; ECO, finishing and sign-off not run
+     - -108.1 routed (+0.5 on global routes after repair)
+     - -2.76 routed (0 on global routes)
+     - -16.0 routed, -1.8 on global routes (4,839 hold buffers at the tree, 786 on global routes)
+     - 0
+     - 0 (router)
+     - \-
+     - \-
+     - 30_top_t1_clock_groups.rst

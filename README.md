@@ -9,20 +9,20 @@ hardened `mctf_engine` partitions, one per vertical stripe, a 256-bit AXI4 read 
 128-bit AXI4 write master, the block-row dispatcher, the noise-model table, an APB register
 file and a JTAG TAP. It is implemented in ASAP7 at 1.1 GHz with OpenROAD-flow-scripts.
 
-![Top after detailed routing, release run rel4](runs/top_route.png)
+![Top after detailed routing, release run rel5](runs/top_route.png)
 
-**The design is not signed off.** The latest release run, rel4 (runs/28), is one `make signoff
-THREADS=12` on a clean clone of commit c988454 with an empty `build/`. It built both levels from
-synthesis through routing, the ECO stage and the hand-off views in 3 hours 5 minutes. The engine
-gives **SIGNOFF PASS** with setup +9.5 ps, the same figures as release 1.0. The top gives
-SIGNOFF OPEN with setup -60.5 ps at SS (23 endpoints), hold -19.8 ps at FF (45 endpoints), slew
-on 513 pins and clock-pin slew 120.6 ps, each listed in `signoff/pending`. Port skew now passes
-(30.8 ps against 45.5 ps). The top's ECO round was again dropped unrouted at the stage's
-50-minute budget. Flat timing across both levels fails with setup -67.6 ps at SS and hold
--19.8 ps at FF. The release run's own sign-off of the top was stopped by the kernel's
-out-of-memory killer when a second sign-off of the same database was started beside it, so the
-top's sign-off and the IR check of the eight engine placements were run again on the release
-run's databases (runs/28, section 2). Release 1.0 (tag `v1.0`, commit 0c461b9, release run rel2,
+**The design is not signed off.** The latest release run, rel5 (runs/29), is one `make signoff
+THREADS=12` on a clean clone of commit a8f449f with an empty `build/`. It built both levels from
+synthesis through routing, the ECO stage and the hand-off views, signed off both levels and ran
+the project's checks, all inside the one run of 4 hours 18 minutes, which ended with make's error
+because flat timing fails. The engine gives **SIGNOFF PASS** with setup
++9.5 ps. The top gives SIGNOFF OPEN with setup -60.5 ps at SS (23 endpoints), hold -19.8 ps at
+FF (45 endpoints), slew on 513 pins and clock-pin slew 120.6 ps, each listed in
+`signoff/pending`. The top's ECO round was again dropped unrouted at the stage's 50-minute
+budget. Flat timing across both levels fails with setup -67.6 ps at SS and hold -19.8 ps at FF.
+Commit a8f449f has the RTL, constraints and flow of commit c988454, and rel5 repeated release run
+rel4 (runs/28) to the last figure; rel4's own sign-off of the top had been stopped by the
+kernel's out-of-memory killer. Release 1.0 (tag `v1.0`, commit 0c461b9, release run rel2,
 runs/26) is the previous release. RTL freeze is declared with the RTL of commit 0a8f036, the
 changes since are listed in the specification (section 9.2), and the outline is fixed at
 471.16 x 564.96 um.
@@ -32,51 +32,56 @@ clock branches on the global routes and repairs slew, setup and hold on global-r
 before detailed routing (commit 9cc4d18, runs/27). Against release 1.0 this took setup from
 -109.7 to -60.5 ps, hold at FF from -56.3 to -19.8 ps, the slew count from 973 to 513 pins, and
 port skew from 60.6 ps to within its limit.
-The commits after c988454 change the documents, the recorded figures, the open items and one
-test of the top bench (specification, section 6.3), and no RTL, constraint or flow script.
+
+The commits after a8f449f change one test of the top bench, which now catches the dispatcher's
+snapshot mutant (specification, section 6.3), the documents and the records, and add the flow
+option `CLOCK_NET_SPAN` (flow/top/config.mk). At its default of 0 the top's tree stage gives the
+same database as in rel4 and rel5 (the same SHA-1, runs/30). Trial t1 set it to 40 um on rel4's
+placement and took the worst register clock-pin slew on global routes from 114.1 to 59.0 ps
+(runs/30); no release run has used it yet.
 
 ## Targets and results
 
 The following table gives each target with its measured figure. Every figure comes from the
-release run rel4 (commit c988454, recorded in `runs/signoff.csv`) unless the row names another
-run. The engine of rel4 gave the same sign-off figures as that of release 1.0 (runs rel1 and
-rel2), so the specification's engine figures named for rel1 hold for it. The top's sign-off
-figures are those of the sign-off runs on rel4's databases described in runs/28, section 2.
+release run rel5 (commit a8f449f) unless the row names another run. Rel5 gave the sign-off
+figures of release run rel4 (commit c988454, recorded in `runs/signoff.csv`, whose record item
+rel5's sign-off compared), and its engine those of release 1.0 (runs rel1 and rel2), so the
+specification's figures named for rel1 and rel4 hold for it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | rel4 engine sign-off (bench) |
-| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,889, 128 reads outstanding at peak | rel4 top sign-off (bench) |
-| Engine cells, LANES = 16 | plan 45,000 (locked ceiling 90,000) | 44,384 after synthesis, 46,757 placed, 41,457 logic cells | rel4 engine sign-off |
-| Engine setup at SS, 5% OCV, extracted | 0 | +9.5 ps, after the ECO stage (-35.6 ps on the routed database) | rel4 engine sign-off |
-| Engine hold, FF / TT / SS | 0 | +3.9 / +13.7 / +15.7 ps | rel4 engine sign-off |
-| Engine insertion delay, SS / TT / FF | reported | mean 416 / 306 / 244 ps; the view's clock-tree paths 353 to 423 ps at SS, 262 to 320 ps at TT, 211 to 262 ps at FF | rel4 engine sign-off and views (specification, section 5.4) |
-| Engine clock skew and port skew (SS) | port registers within 5% of the period | 51 ps, 25.6 ps | rel4 engine sign-off |
-| Engine clock slew at TT | at most 60 ps | 30.3 ps | rel4 engine sign-off |
-| Engine slew | 320 ps | no pin over | rel4 engine sign-off |
-| Engine utilization | 53% placed | 53.6% placed; 66.4% of the placeable area after the tree, repair and routing | floorplan check (runs/05), rel4 engine sign-off |
-| Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | VDD 0.317% (2.22 mV), VSS 2.07 mV, 47.8 mW | rel4 engine sign-off |
-| Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (27,818 markers of the stock classes), LVS clean, 0 router violations | rel4 engine sign-off |
-| Engine RTL against final netlist | equal | passes (35 of 19,835 compare points on 20,000 random cycles) | rel4 engine sign-off |
-| Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on rel4 |
-| Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on rel4 |
-| One engine grid in all eight placements, 1.25x peak | 3% of 0.63 V (18.9 mV) per rail | worst `u_engine5` VDD 9.01 mV (1.43%), `u_engine6` VSS 7.60 mV (1.21%); engine grid on M1 to M6 identical to its floorplan's | ir-placements on rel4 |
-| Top own cells | plan 22,000 (locked ceiling 44,000) | 24,199 after synthesis, 22,699 logic cells, 44,313 placed | rel4 top sign-off |
-| Top setup, SS / TT / FF, extracted, engines as views | 0 | -60.5 ps at SS, 23 endpoints, TNS -0.74 ns, 18 of them inside the dispatcher (open); +143.4 ps at TT; +200.6 ps at FF | rel4 top sign-off |
-| Top hold, FF / TT / SS, extracted, both modes | 0 | -19.8 / -6.3 / +4.2 ps, 45 endpoints at FF, scan paths from the read generators into the dispatcher (open); output hold met | rel4 top sign-off |
-| Top port skew (SS) | port registers within 45 ps of the mean | 30.8 ps at SS, 22.2 ps at TT, 17.2 ps at FF, no port register over | rel4 top sign-off |
-| Top slew | 320 ps | 513 pins at SS (35 at TT, 27 at FF), worst 0.480 ns (open) | rel4 top sign-off |
-| Top clock slew at TT | at most 60 ps | 120.6 ps on 26 register clock pins (open) | rel4 top sign-off |
-| Top constrained endpoints | none unconstrained | 0 in both modes | rel4 top sign-off |
-| Top static IR at workload power | 1.8% (top share of 3% at 1.25x peak) | VDD 1.33% (9.31 mV), VSS 0.78% (5.43 mV) at 394.2 mW | rel4 top sign-off |
-| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations; DRC clean in 548 of 2,736 windows (586,101 markers of the stock classes); LVS clean (metal traced to pins) | rel4 top sign-off |
-| Top memory BIST and TAP on the final netlist | BIST over 56 SRAMs through the TAP, a stuck cell fails; IDCODE, BYPASS, every instruction with TRST low and TCK stopped | all pass (BIST over 56 SRAMs through the TAP, a stuck cell reported; TAP instructions); BIST cannot be started or read through APB, which only shows it busy | bist-sim-top, tap-sim-top on rel4 |
-| Top scan | two own chains and the engines' 16 | 18 chains, 57,224 flops, shift simulation passes | scan-sim-top on rel4 |
-| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`) | four-state on rel4 |
-| Flat timing, top and eight engines, extracted | 0 | func SS setup -67.6 ps (255 endpoints, counted inside the engines), func FF hold -19.8 ps (46), shift FF hold -1.8 ps (1) (open); func SS hold and shift SS pass | flat-timing on rel4 |
+| Block period, sustained workload (engine bench) | at most 2,048 cycles | 1,666 | rel5 engine sign-off (bench) |
+| Block period, sustained workload (top bench, 512-cycle read latency) | at most 2,048 cycles | 1,889, 128 reads outstanding at peak | rel5 top sign-off (bench) |
+| Engine cells, LANES = 16 | plan 45,000 (locked ceiling 90,000) | 44,384 after synthesis, 46,757 placed, 41,457 logic cells | rel5 engine sign-off |
+| Engine setup at SS, 5% OCV, extracted | 0 | +9.5 ps, after the ECO stage (-35.6 ps on the routed database) | rel5 engine sign-off |
+| Engine hold, FF / TT / SS | 0 | +3.9 / +13.7 / +15.7 ps | rel5 engine sign-off |
+| Engine insertion delay, SS / TT / FF | reported | mean 416 / 306 / 244 ps; the view's clock-tree paths 353 to 423 ps at SS, 262 to 320 ps at TT, 211 to 262 ps at FF | rel5 engine sign-off and views (specification, section 5.4) |
+| Engine clock skew and port skew (SS) | port registers within 5% of the period | 51 ps, 25.6 ps | rel5 engine sign-off |
+| Engine clock slew at TT | at most 60 ps | 30.3 ps | rel5 engine sign-off |
+| Engine slew | 320 ps | no pin over | rel5 engine sign-off |
+| Engine utilization | 53% placed | 53.6% placed; 66.4% of the placeable area after the tree, repair and routing | floorplan check (runs/05), rel5 engine sign-off |
+| Engine static IR at workload power | 0.6% (engine share of 3% at 1.25x peak) | VDD 0.317% (2.22 mV), VSS 2.07 mV, 47.8 mW | rel5 engine sign-off |
+| Engine DRC, LVS, routing | no class beyond a stock block's | 0 violations (27,818 markers of the stock classes), LVS clean, 0 router violations | rel5 engine sign-off |
+| Engine RTL against final netlist | equal | passes (35 of 19,835 compare points on 20,000 random cycles) | rel5 engine sign-off |
+| Engine memory BIST on the final netlist | March C- passes, a stuck cell fails | pass in 2,564 cycles, a stuck cell in each of the 7 SRAMs reported | bist-sim-engine on rel5 |
+| Engine scan | two chains, one clock | 3,170 + 3,169 flops (chain 1 inverts), shift simulation passes on the final netlist | scan-sim-engine on rel5 |
+| One engine grid in all eight placements, 1.25x peak | 3% of 0.63 V (18.9 mV) per rail | worst `u_engine5` VDD 9.01 mV (1.43%), `u_engine6` VSS 7.60 mV (1.21%); engine grid on M1 to M6 identical to its floorplan's | ir-placements on rel5 |
+| Top own cells | plan 22,000 (locked ceiling 44,000) | 24,199 after synthesis, 22,699 logic cells, 44,313 placed | rel5 top sign-off |
+| Top setup, SS / TT / FF, extracted, engines as views | 0 | -60.5 ps at SS, 23 endpoints, TNS -0.74 ns, 18 of them inside the dispatcher (open); +143.4 ps at TT; +200.6 ps at FF | rel5 top sign-off |
+| Top hold, FF / TT / SS, extracted, both modes | 0 | -19.8 / -6.3 / +4.2 ps, 45 endpoints at FF, scan paths from the read generators into the dispatcher (open); output hold met | rel5 top sign-off |
+| Top port skew (SS) | port registers within 45 ps of the mean | 30.8 ps at SS, 22.2 ps at TT, 17.2 ps at FF, no port register over | rel5 top sign-off |
+| Top slew | 320 ps | 513 pins at SS (35 at TT, 27 at FF), worst 0.480 ns (open) | rel5 top sign-off |
+| Top clock slew at TT | at most 60 ps | 120.6 ps on 26 register clock pins (open) | rel5 top sign-off |
+| Top constrained endpoints | none unconstrained | 0 in both modes | rel5 top sign-off |
+| Top static IR at workload power | 1.8% (top share of 3% at 1.25x peak) | VDD 1.33% (9.31 mV), VSS 0.78% (5.43 mV) at 394.2 mW | rel5 top sign-off |
+| Top routing, DRC, LVS | 0 violations, no class beyond a stock block's | 0 router violations; DRC clean in 548 of 2,736 windows (586,101 markers of the stock classes); LVS clean (metal traced to pins) | rel5 top sign-off |
+| Top memory BIST and TAP on the final netlist | BIST over 56 SRAMs through the TAP, a stuck cell fails; IDCODE, BYPASS, every instruction with TRST low and TCK stopped | all pass (BIST over 56 SRAMs through the TAP, a stuck cell reported; TAP instructions); BIST cannot be started or read through APB, which only shows it busy | bist-sim-top, tap-sim-top on rel5 |
+| Top scan | two own chains and the engines' 16 | 18 chains, 57,224 flops, shift simulation passes | scan-sim-top on rel5 |
+| Four-state simulation, TCK stopped and TRST low | no control output unknown after reset | 11 control outputs known (`axi_wlast` judged only while `axi_wvalid`) | four-state on rel5 |
+| Flat timing, top and eight engines, extracted | 0 | func SS setup -67.6 ps (255 endpoints, counted inside the engines), func FF hold -19.8 ps (46), shift FF hold -1.8 ps (1) (open); func SS hold and shift SS pass | flat-timing on rel5 |
 | Outline | 1.2:1, fixed at RTL freeze | 471.16 x 564.96 um, core 469 x 562.8 um, channels 11 um | fixed (specification, section 7.2) |
-| Coverage, lines and branches | 90% each | engine 99.85% / 99.30%, top 99.72% / 99.35% | rel4 sign-offs |
-| Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 20/20, top 27/30 and 18/20 | rel4 sign-offs |
+| Coverage, lines and branches | 90% each | engine 99.85% / 99.30%, top 99.72% / 99.35% | rel5 sign-offs |
+| Mutants | 26 of 30 and 14 of 20 | engine 29/30 and 20/20, top 27/30 and 18/20; top 27/30 and 19/20 with the changed snapshot test | rel5 sign-offs; top with the changed test: CI trial of commit 5be2bfb |
 
 The SLVT share (limit 35% of cells) was 11.9% on the engine of runs/07 and has not been counted
 since.
@@ -85,41 +90,47 @@ since.
 
 Closed: the specification and interface documents, the reference model and its cases, the
 full-size RTL of both levels, self-checking benches of both levels (all runs pass), coverage and
-mutants at both levels, the engine's sign-off (SIGNOFF PASS on the release run rel4, as on
-release 1.0), the ECO stage in the build chain at both levels with incremental routing that keeps
-every untouched net, the top's port skew, static IR drop, DRC, LVS, routing and port buffers,
-gate-level bench runs and equivalence at both levels, memory BIST, the TAP, scan shift and the
-four-state simulation on the final netlists of run rel4, the engine grid in all eight placements
-at 1.25 times peak, the hand-off views (`make views`), and `make ci` with its three parts side by
-side.
+mutants at both levels, the engine's sign-off (SIGNOFF PASS in the release run rel5, as in rel4
+and release 1.0), the ECO stage in the build chain at both levels with incremental routing that
+keeps every untouched net, the top's port skew, static IR drop, DRC, LVS, routing and port
+buffers, gate-level bench runs and equivalence at both levels, memory BIST, the TAP, scan shift
+and the four-state simulation on the final netlists of run rel5, the engine grid in all eight
+placements at 1.25 times peak, the hand-off views (`make views`), one `make signoff` from an
+empty build that runs every sign-off and check (rel5), and `make ci` with its three parts side
+by side.
 
 Open (each stands in `signoff/pending` with its figure):
 
 - Top setup -60.5 ps at SS (23 endpoints), hold -19.8 ps at FF (45 endpoints) and -6.3 ps at TT,
-  slew on 513 pins and clock-pin slew 120.6 ps (release run rel4, runs/28). Eighteen of the
-  setup endpoints lie inside the dispatcher, whose launch clock arrives 163 ps after the capture
-  clock through unbalanced split branches of the register tree. The hold misses are scan shifts
-  from the read generators into the dispatcher, and the slew misses are long repair wires
-  between the spine, the south strip and the engines, which the routed wires make longer than
-  the global-route estimates on which the repair ran. Four top attempts, each with a different
-  fix, have missed these targets: r1 and r2 (runs/24), rel1 (runs/25) and the clock-branch trim
-  with repair on global routes of r4 and rel4 (runs/27 and runs/28). The misses stay listed with
-  the best figures, which are rel4's.
-- The top's ECO stage does not converge. In rel4 it repaired the routed database on estimates to
-  setup +10.5 ps and hold +1.6 ps, and its routing among the held wires left 1,435 and then 3,908
-  router violations, and was stopped at the stage's 50-minute budget in its third attempt
-  (runs/28). Runs rel1 and rel2 ended the same way, as did a trial that kept the first
-  attempt's clean routes (runs/25 and runs/26). The top's final database is therefore its routed
-  one.
-- Flat timing fails (release run rel4): func SS setup -67.6 ps on 255 endpoints, func FF hold
-  -19.8 ps and shift FF hold -1.8 ps. Flat hold agrees with the top's sign-off. Flat setup into
-  the engines is worse than the sign-off on the engine's views, on `u_dispatcher.cfg_valid` and
-  `mbist_start` into `u_engine0`, because the view gives each input pin one setup value whatever
-  the slew that arrives there (runs/26, section 3). Flat timing is the figure to close against.
-- The release run's own sign-off of the top was stopped by the out-of-memory killer, because a
-  second sign-off of the same database was started beside it. The top's figures come from two
-  sign-off runs on the release run's databases after it (runs/28, section 2), so the release run
-  did not give them by itself.
+  slew on 513 pins and clock-pin slew 120.6 ps (release runs rel4 and rel5, runs/28 and
+  runs/29). Eighteen of the setup endpoints lie inside the dispatcher, whose launch clock arrives
+  163 ps after the capture clock through unbalanced split branches of the register tree. The
+  hold misses are scan shifts from the read generators into the dispatcher, and the slew misses
+  are long repair wires between the spine, the south strip and the engines, which the routed
+  wires make longer than the global-route estimates on which the repair ran. Four top attempts,
+  each with a different fix, have missed these targets: r1 and r2 (runs/24), rel1 (runs/25) and
+  the clock-branch trim with repair on global routes of r4, rel4 and rel5 (runs/27 to runs/29).
+  The misses stay listed with the best figures, which are those of rel4 and rel5.
+- Clock-pin slew: its cause is the far-load split of the tree stage, which drives scattered
+  registers, such as the dispatcher's plane-base registers, from one buffer over nets up to
+  85 um long that placement estimates read as fast. Trial t1 (runs/30) split such nets into
+  groups of at most 40 um (`CLOCK_NET_SPAN`) and took the worst routed register clock pin at the
+  slow corner from 126.7 to 57.6 ps on an extraction outside the sign-off, but its routed setup came out at -108.1 ps (TNS -2.76 ns)
+  against rel5's -60.5 ps on the same measurement, worst from the synchronous core reset into the
+  reader's flags. The option stays at 0 in the release flow until setup holds through routing
+  with it; t1 ran neither the ECO stage nor the sign-off.
+- The top's ECO stage does not converge. In rel4 and rel5 it repaired the routed database on
+  estimates to setup +10.5 ps and hold +1.6 ps, and its routing among the held wires left 1,435
+  and then 3,908 router violations, and was stopped at the stage's 50-minute budget in its third
+  attempt (runs/28, runs/29). Runs rel1 and rel2 ended the same way, as did a trial that kept the
+  first attempt's clean routes (runs/25 and runs/26). The top's final database is therefore its
+  routed one.
+- Flat timing fails (release run rel5, as rel4): func SS setup -67.6 ps on 255 endpoints, func FF
+  hold -19.8 ps and shift FF hold -1.8 ps. Flat hold agrees with the top's sign-off. Flat setup
+  into the engines is worse than the sign-off on the engine's views, on `u_dispatcher.cfg_valid`
+  and `mbist_start` into `u_engine0`, because the view gives each input pin one setup value
+  whatever the slew that arrives there (runs/26, section 3). Flat timing is the figure to close
+  against.
 - The top's own registers spread over about 200 ps of clock arrival at SS (201.6 ps of clock skew
   in rel4, runs/28).
 - The IR checks hold each engine's M6 straps at the supply. The drop along an engine's M6 straps
@@ -130,10 +141,9 @@ Open (each stands in `signoff/pending` with its figure):
 - The engine's insertion delay holds about 220 ps of delay buffers that balance the register
   tree against the clock gates' branches (specification, section 5.4).
 - The four-state check judges `axi_wlast` only while `axi_wvalid` is not 0.
-- Six mutants survived the release run's mutant checks, within their thresholds. Five change
-  nothing that a port or register shows. The sixth, in the dispatcher's noise snapshot, still
-  survives a new top bench test that catches the same fault applied by hand to the RTL, so it
-  needs a better test (specification, section 6.3).
+- Six mutants survived the release run's mutant checks, within their thresholds. The dispatcher's
+  snapshot mutant is now caught by the changed `snapshot` test (CI trial of commit 5be2bfb);
+  the other five change nothing that a port or register shows (specification, section 6.3).
 - Cell counts: the engine is 1.9 times the requirements' estimate of 24,000 cells at the
   smallest lane count, and the plan was corrected to 45,000 (runs/01). The top's own logic is
   22,699 cells against the plan's 22,000.
@@ -165,7 +175,7 @@ top and layout parts side by side. From a clean clone on 15 cores it took 8.0 mi
 commit 2a14ed9 on an otherwise idle machine, and 9.5 and 12.4 minutes for commits 7821d62 and
 3602739 while other runs shared the machine, and 16.2 minutes for commit 9cc4d18 beside a
 twelve-thread flow run. Commits b26c526 and 469c924 took 8.0 and 7.7 minutes, rc 0, on an
-otherwise idle machine.
+otherwise idle machine, and commit 5be2bfb 7.9 minutes, rc 0, beside release run rel5.
 
 ## Layout
 
