@@ -175,7 +175,8 @@ top and layout parts side by side. From a clean clone on 15 cores it took 8.0 mi
 commit 2a14ed9 on an otherwise idle machine, and 9.5 and 12.4 minutes for commits 7821d62 and
 3602739 while other runs shared the machine, and 16.2 minutes for commit 9cc4d18 beside a
 twelve-thread flow run. Commits b26c526 and 469c924 took 8.0 and 7.7 minutes, rc 0, on an
-otherwise idle machine, and commit 5be2bfb 7.9 minutes, rc 0, beside release run rel5.
+otherwise idle machine, commit 5be2bfb 7.9 minutes, rc 0, beside release run rel5, and commit
+9840da8 7.9 minutes, rc 0, on an otherwise idle machine.
 
 ## Layout
 
