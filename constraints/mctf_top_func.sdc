@@ -37,8 +37,10 @@ source constraints/mctf_top.sdc
 # ----------------------------------------------------------------------------
 
 # rst_n and presetn are asserted asynchronously and reach only the
-# asynchronous pins of their two-stage reset synchronisers in this mode. Each
-# is bounded to one period of its own clock, and its removal check is dropped
+# asynchronous pins of their two-stage reset synchronisers in this mode and,
+# through the synchronisers' asynchronous clear, the output gates of the AXI
+# VALID and READY (rst_n) and of apb_pready and irq (presetn), which they
+# force to 0 at once. Each is bounded to one period of its own clock, and its removal check is dropped
 # because the synchroniser absorbs a release in any phase. Their input delay
 # is taken from the clock edge, not from the mean arrival, because the bound
 # ignores clock latency and would otherwise lose the whole tree's latency.
