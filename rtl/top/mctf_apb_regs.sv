@@ -70,6 +70,7 @@ module mctf_apb_regs (
   logic [2:0]  irq_enable;
   logic [3:0]  irq_status;
   logic        busy;
+  logic        frame_running;
   logic [31:0] frame_count;
   logic        pready_q;
   logic        irq_q;
@@ -159,7 +160,7 @@ module mctf_apb_regs (
     case (word)
       WORD_ID:          read_value = ID_VALUE;
       WORD_CTRL:        read_value = {21'd0, irq_enable, 6'd0, no_reference, start_pending};
-      WORD_STATUS:      read_value = {28'd0, bist_busy, clk_reset, frame_request, busy | frame_busy};
+      WORD_STATUS:      read_value = {28'd0, bist_busy, clk_reset, frame_request, busy | frame_running};
       WORD_IRQ_STATUS:  read_value = {28'd0, irq_status};
       WORD_FRAME_SIZE:  read_value = {7'd0, frame_rows, 10'd0, frame_blocks};
       WORD_PARAMS:      read_value = {smooth_bonus, 12'd0, lambda};
@@ -184,11 +185,15 @@ module mctf_apb_regs (
   // Control and interrupt status
   // ---------------------------------------------------------------------------
   // A clk reset aborts the frame in progress, whether or not the reset changed
-  // the frame-done toggle. The frame counts as in progress from the clk
-  // frame level as well as from the acknowledge, so that it survives a
-  // presetn. A reset that comes before the acknowledge arrives also leaves
-  // START pending, and the frame is then taken again.
-  assign abort = clk_reset & busy;
+  // the frame-done toggle. The frame counts as in progress from the
+  // acknowledge, which also clears START, or from the clk frame level once
+  // START is no longer pending, so that it survives a presetn. The level
+  // arrives before the acknowledge, and a reset in between absorbs the
+  // acknowledge, so while START is pending the level alone never marks the
+  // frame as taken: START stays 1, no abort is recorded and the frame is
+  // taken again.
+  assign frame_running = frame_busy & !start_pending;
+  assign abort         = clk_reset & busy;
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
@@ -213,7 +218,7 @@ module mctf_apb_regs (
 
       if (frame_done || abort) begin
         busy <= 1'b0;
-      end else if (frame_ack || (frame_busy && !clk_reset)) begin
+      end else if (frame_ack || (frame_running && !clk_reset)) begin
         busy <= 1'b1;
       end
 

@@ -64,10 +64,12 @@ module mctf_clk_crossing (
 
   // BIST request handshake
   // The TAP holds its request until it sees the echo, so each request is
-  // one rising edge here.
+  // one rising edge here. With TCK stopped the level stays high after the
+  // run, so reset marks it as seen: a level that is high when rst_n ends is
+  // echoed and never starts a run.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist_request_seen <= 1'b0;
+      bist_request_seen <= 1'b1;
       bist_ack_level    <= 1'b0;
     end else begin
       bist_request_seen <= level_sync[2];

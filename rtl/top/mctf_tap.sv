@@ -138,12 +138,13 @@ module mctf_tap (
   // ---------------------------------------------------------------------------
   // Memory BIST handshake
   // ---------------------------------------------------------------------------
-  // The request rises at Update-DR and stays high until clk echoes it. A
-  // request made while the previous one is still in its handshake waits for
-  // the echo to fall. Done passes one more flop than fail, so a captured
-  // done always comes with its fail. Test-Logic-Reset drops the request
-  // and a waiting one, so that a TMS reset alone leaves no BIST start behind
-  // when jtag_trst_n is not driven.
+  // The request rises on the falling edge of TCK in Update-DR, where IEEE
+  // 1149.1 updates a data register's parallel output, and stays high until
+  // clk echoes it. A request made while the previous one is still in its
+  // handshake waits for the echo to fall. Done passes one more flop than
+  // fail, so a captured done always comes with its fail. Test-Logic-Reset
+  // drops the request and a waiting one, so that a TMS reset alone leaves no
+  // BIST start behind when jtag_trst_n is not driven.
   mctf_sync #(
     .WIDTH (3)
   ) u_bist_sync (
@@ -162,11 +163,17 @@ module mctf_tap (
 
   always_ff @(posedge jtag_tck or negedge tap_reset_n) begin
     if (!tap_reset_n) begin
-      bist_pending    <= 1'b0;
-      bist_request    <= 1'b0;
       bist_done_delay <= 1'b0;
     end else begin
       bist_done_delay <= bist_sync[1];
+    end
+  end
+
+  always_ff @(negedge jtag_tck or negedge tap_reset_n) begin
+    if (!tap_reset_n) begin
+      bist_pending <= 1'b0;
+      bist_request <= 1'b0;
+    end else begin
       if (state == TEST_LOGIC_RESET || start_raise) begin
         bist_pending <= 1'b0;
       end else if (start_update) begin
