@@ -58,7 +58,7 @@ TOP_ECO_INPUTS       = $(ENGINE_ECO_INPUTS) flow/top/pre_global_route.tcl flow/t
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
 .PHONY: engine-cts engine-route engine-eco engine-finish engine-views
 .PHONY: top-power-sources top-synth-blackbox top-synth top-floorplan top-place top-cts top-route top-eco top-finish
-.PHONY: check-floorplan early
+.PHONY: check-floorplan check-floorplan-top early
 
 all: ci
 
@@ -183,6 +183,19 @@ top-power-sources: top-floorplan
 check-floorplan: engine-place-global
 	LEVEL=engine ODB=$(ENGINE_RESULTS)/3_3_place_gp.odb openroad -no_init -exit scripts/check_floorplan.tcl
 
+# The top as placed, for its regions' utilization, and as finished, for the
+# keep-out, layers, pins and chains that hand-off receives
+check-floorplan-top:
+	@mkdir -p $(CHECKS)/floorplan-top
+	@failed=0; \
+	for stage in 3_place:$(TOP_RESULTS)/3_place.odb 6_final:$(TOP_FINAL)/6_final.odb; do \
+	  LEVEL=top ODB=$${stage#*:} openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(CHECKS)/floorplan-top/$${stage%%:*}.log 2>&1 || failed=1; \
+	  echo "check-floorplan-top $${stage%%:*}:"; grep -E '^(PASS|FAIL)|passed,' $(CHECKS)/floorplan-top/$${stage%%:*}.log \
+	    || { echo "FAIL $${stage%%:*}: no verdict"; failed=1; }; \
+	done; \
+	exit $$failed
+
 early: engine-place-global top-synth-blackbox
 	signoff run signoff/mctf_engine.toml --early $(ENGINE_RESULTS)/3_3_place_gp.odb
 	signoff run signoff/mctf_top.toml --early $(TOP_BLACKBOX)/mctf_top_blackbox.v
@@ -219,7 +232,7 @@ signoff:
 	$(MAKE) --no-print-directory views || failed=1; \
 	signoff run signoff/mctf_top.toml || failed=1; \
 	$(MAKE) -k --no-print-directory scan-sim-engine scan-sim-top four-state flat-timing ir-placements \
-	  bist-sim-engine bist-sim-top tap-sim-top || failed=1; \
+	  bist-sim-engine bist-sim-top tap-sim-top check-floorplan-top || failed=1; \
 	exit $$failed
 
 signoff-engine: engine-views

@@ -139,7 +139,7 @@ reason = "configuration and noise table, held by pclk while the frame-start requ
 
 [[crossing]]
 scheme = "static"
-from   = ["u_engine*.wr_column"]
+from   = ["u_engine*.wr_column[10]"]
 to     = ["u_writer.u_merge_east.out_column", "u_writer.u_merge_west.out_column"]
 reason = "an engine never sets wr_column[10], a stripe being at most 960 samples wide, so its view gives that pin no clock"
 
