@@ -55,8 +55,8 @@ JTAG ports are budgeted 8 ns of the 20 ns period, and in ``shift`` every port ge
 3 Clocks and resets
 ===================
 
-The block has three clocks with no phase or frequency relation between them. The following table
-gives their periods.
+The block has three clocks with no phase relation between them. The following table gives their
+periods.
 
 .. list-table::
    :header-rows: 1
@@ -77,6 +77,9 @@ gives their periods.
      - 20 ns (50 MHz)
      - 20 ns
      - ``jtag_trst_n``
+
+``pclk`` must run at no less than one eighth of the ``clk`` frequency (137.5 MHz at 1.1 GHz),
+because the ``clk`` reset level is stretched only 32 ``clk`` cycles.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's clock
 tree may treat each clock pin as ideal. Inside the block ``clk`` reaches the top's registers at
@@ -112,11 +115,13 @@ obligations.
   transaction survives a reset on either side.
 - The interconnect must accept 128 outstanding reads from this master, 16 on each of the eight
   IDs, and 64 outstanding writes.
-- The block holds its rate of 2,048 cycles a block up to a DRAM read latency of about 620
-  ``clk`` cycles (564 ns), from AR handshake to last R beat. This comes from top bench runs of the
-  RTL of commit 03ab735 with the slave model's latency set to 560, 600, 620 and 640 cycles
-  (1,935, 1,973, 2,041 and 2,083 cycles a block), which are not recorded runs (specification,
-  section 4.3).
+- On the sustained workload, a frame of 1024 x 48 pixels (8 blocks by 3 block rows a stripe)
+  with motion of up to 96 pixels horizontally and 32 vertically, the block holds its rate of
+  2,048 cycles a block up to a DRAM read latency of about 620 ``clk`` cycles (564 ns), from AR
+  handshake to last R beat. This comes from top bench runs of the RTL of commit 03ab735 with the
+  slave model's latency set to 560, 600, 620 and 640 cycles (1,935, 1,973, 2,041 and 2,083 cycles
+  a block), which are not recorded runs (specification, section 4.3). Shorter frames and frames
+  with more fetches a block reach 2,048 cycles a block at a lower latency.
 - The 64 outstanding writes cover a write-response latency of about 630 cycles at 2,048 cycles a
   block. At 512 cycles about 52 write bursts are in flight.
 - No burst crosses a 4 KB boundary. The read master splits a request that would, and no write

@@ -590,8 +590,9 @@ The following table gives the behaviour of each field.
    * - CTRL.IRQ_*_EN
      - Enable FRAME_DONE, FRAME_ABORT, and READ_ERROR or WRITE_ERROR onto ``irq``
    * - STATUS.BUSY
-     - 1 from the acknowledge of the snapshot until FRAME_DONE or FRAME_ABORT is recorded. It
-       also reads 1 while the ``clk`` domain runs a frame, so it stays 1 through ``presetn``.
+     - 1 from the acknowledge of the snapshot, which also clears START, until FRAME_DONE or
+       FRAME_ABORT is recorded. While START reads 0 it also reads 1 when the ``clk`` domain's
+       frame-busy level, seen through a synchronizer, is 1, so it stays 1 through ``presetn``.
    * - STATUS.SNAPSHOT
      - 1 while the frame-start request is raised, which covers the snapshot read. Configuration
        writes are held meanwhile.
@@ -639,7 +640,7 @@ does not list selects BYPASS.
      - 32 bits, 0x1A5C7001
    * - 1000
      - MBIST_START
-     - 1 bit. Update-DR with 1 requests a BIST run.
+     - 1 bit. Capture-DR loads 0. Update-DR with 1 requests a BIST run.
    * - 1001
      - MBIST_STATUS
      - 2 bits. Capture-DR loads done in bit 0 and fail in bit 1.
@@ -652,11 +653,12 @@ Data registers shift least significant bit first. ``jtag_tdo`` changes on the fa
 
 BIST done is 1 when all eight engines have finished the run, and fail is 1 when any engine found a
 mismatch. Both are 0 before the first run, and a new run clears them. Update-DR of MBIST_START
-with 1 raises a request level that the TAP holds until the ``clk`` side echoes it, and each rising
-edge of that level is one request. A request made while the previous one is still in this
-handshake is kept and raised after it. A run request waits until the dispatcher is idle and no
-AXI transaction is outstanding. A run takes about 2,560 ``clk`` cycles, and frame start waits
-while it runs.
+with 1 raises a request level on the falling edge of ``jtag_tck``, and the TAP holds it until the
+``clk`` side echoes it. Each rising edge of that level is one request, and a level that is
+already high when the ``clk`` domain leaves reset starts no run. A request made while the
+previous one is still in this handshake is kept and raised after it. A run request waits until
+the dispatcher is idle and no AXI transaction is outstanding. A run takes about 2,560 ``clk``
+cycles, and frame start waits while it runs.
 
 6 Engine protocols
 ==================
@@ -691,8 +693,8 @@ A write burst is one or two beats to consecutive columns of one line, and ``wr_l
 last beat. The beats of a burst may be separated by idle cycles. A block is written in this order:
 16 OUT rows (one burst of 2 beats a row, top to bottom), 8 OUT_L0 rows (1 beat each, strobe
 0xFFFF), then 2 OUT_L2 rows (1 beat each, 2 samples, strobe 0x000F shifted to their bytes). That
-is 26 bursts and 42 beats. ``sts_block_done`` pulses for one cycle once the block's last beat has
-been accepted, in that cycle or the next.
+is 26 bursts and 42 beats. ``sts_block_done`` is 1 for the one ``clk`` cycle after the rising
+edge that accepts the block's last beat.
 
 6.4 Snapshot words
 ------------------
@@ -726,12 +728,14 @@ row and only while the engine's ``sts_idle`` is 1. Every engine gets the same wo
 
 The dispatcher sends rows 0 to NR - 1 in order to every engine, and an engine processes them in
 the order received. ``row_ready`` is 0 while the engine cannot queue another row. ``sts_idle`` is
-1 when no block is in flight, no fetched beat is owed and no write beat is waiting. It does not
-cover write responses, which the top counts itself.
+1 when no block is in flight, no fetched beat is owed and no write beat is waiting. An accepted
+row clears ``sts_idle`` from the first rising edge after its handshake. It does not cover write
+responses, which the top counts itself.
 
 ``mbist_start`` is given only while ``sts_idle`` is 1, and until ``mbist_done`` rises the
-dispatcher sends no word and no row. ``mbist_done`` and ``mbist_fail`` are cleared by the next
-start or by ``rst_n``.
+dispatcher sends no word and no row. A BIST run clears the noise entries (words 0 to 63), so
+``mbist_start`` is given only before a frame's snapshot words. ``mbist_done`` and ``mbist_fail``
+are cleared by the next start or by ``rst_n``.
 
 The engine registers ``rst_n`` at its boundary and is reset by that register alone, so its reset
 starts and ends one ``clk`` cycle after the pin's. ``row_ready`` is 0 from the first rising edge of
@@ -750,11 +754,11 @@ the engine still acts on its inputs.
 
 A reset affects only its own domain, and no port accepts a transfer while the logic behind it is
 in reset. ``apb_pready`` is 0 from the moment ``presetn`` falls, and the TAP ignores ``jtag_tms``
-and ``jtag_tdi`` during ``jtag_trst_n``. The AXI VALID and READY outputs are 0 from the second
-rising edge of ``clk`` after ``rst_n`` falls until the ``clk`` domain leaves reset, and the
-interconnect, reset by the same pin, takes no transfer before then. The ``pclk`` logic and the TAP
-act on their inputs from the third rising edge of their clock after the reset pin rises, the
-top's ``clk`` logic from the fourth and the engines from the sixth.
+and ``jtag_tdi`` during ``jtag_trst_n``. The AXI VALID and READY outputs are gated by the
+synchronized ``clk`` reset, so they are 0 from the moment ``rst_n`` falls until the ``clk`` domain
+leaves reset. The ``pclk`` logic and the TAP act on their inputs from the third rising edge of
+their clock after the reset pin rises, the top's ``clk`` logic from the fourth and the engines
+from the sixth.
 
 7.2 Outcomes
 ------------
@@ -772,10 +776,11 @@ resource. Where it says that the order is free, the bench accepts either outcome
        ``apb_pready`` low until SNAPSHOT falls, at most 40 ``pclk`` cycles, and then completes.
        It applies from the next frame start. A write completed before SNAPSHOT rose is in this
        snapshot. Reads and writes to IRQ_STATUS are not held.
-   * - ``presetn`` pulse during the snapshot
+   * - ``presetn`` pulse during the snapshot, before the ``clk`` side's acknowledge
      - The snapshot is discarded and no frame starts. The registers return to their reset values
        (START 0), no AXI transaction is made and no event is recorded. A later START runs
-       normally.
+       normally. SNAPSHOT still reads 1 for up to six ``pclk`` cycles after the acknowledge, and
+       a ``presetn`` then lets the frame run as in the next row.
    * - ``presetn`` after the snapshot was accepted
      - The frame runs and BUSY stays 1. FRAME_DONE is recorded when the frame ends, unless that
        falls during ``presetn`` or in the cycle after. A ``rst_n`` later in that frame records
@@ -797,9 +802,9 @@ resource. Where it says that the order is free, the bench accepts either outcome
      - The request gives a second run after the first, and MBIST_STATUS is valid after the
        second run. A START written meanwhile waits for both.
    * - ``jtag_trst_n`` with a BIST request pending
-     - A request level that has reached ``clk`` (three ``clk`` cycles after Update-DR) is carried
-       out. The reset lowers the level, which never starts a run, and a request still waiting in
-       the TAP is dropped.
+     - A request level that has reached ``clk`` (three ``clk`` cycles after the falling edge of
+       ``jtag_tck`` in Update-DR) is carried out. The reset lowers the level, which never starts a
+       run, and a request still waiting in the TAP is dropped.
    * - START written while a frame is in progress
      - START stays 1, and the frame is taken after the current frame's FRAME_DONE, with the
        registers as they are at its snapshot.
@@ -833,7 +838,8 @@ resource. Where it says that the order is free, the bench accepts either outcome
      - Exactly one of FRAME_DONE and FRAME_ABORT is set. Which one is free.
    * - Last blocks retired before their write responses
      - FRAME_DONE, the FRAME_COUNT increment, the fall of BUSY and ``irq`` all wait for the last
-       B response of the frame.
+       B response of the frame. FRAME_DONE is set at most eight ``pclk`` cycles after the frame's
+       last B response, at the periods of the specification (section 5.1).
    * - Event and clearing write on one IRQ_STATUS bit in one cycle
      - The bit stays set.
    * - Two engines offer a fetch request or a write burst in one cycle

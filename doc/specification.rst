@@ -654,8 +654,11 @@ same frame, cycle for cycle, as the RTL without them at 513 cycles of latency (f
 53,128 in both, against 52,655 at 512 without them, the run at 513 not recorded). The step of 20
 cycles a block is therefore what this short workload frame gives for one more cycle of latency,
 and not a cost of the registers themselves, which on the bound is 52.5 / 16 = 3.3 cycles a
-block. With the column registers 2,048 cycles a block holds up to about 620 cycles of DRAM read
-latency.
+block. With the column registers the sustained workload holds 2,048 cycles a block up to about
+620 cycles of DRAM read latency. Its frame is 1024 x 48 pixels (8 blocks by 3 block rows a
+stripe), searched against its reference with motion of up to 96 pixels horizontally and 32
+vertically. Shorter frames and frames with more fetches a block reach 2,048 cycles a block at a
+lower latency.
 
 Write responses take no part in the block schedule, but a frame is done only when every write has
 its response, and the write master keeps at most 64 bursts waiting for their responses. At 2,048
@@ -786,6 +789,12 @@ periods by mode.
      - 20 ns
      - Test access port
 
+``pclk`` must run at no less than one eighth of the ``clk`` frequency (137.5 MHz at 1.1 GHz),
+because the ``clk`` reset level is stretched only 32 ``clk`` cycles (section 5.3). The shortest
+``clk`` reset keeps that level high for 33 ``clk`` cycles, and ``pclk`` must still sample it high
+up to four of its own periods after the toggles that the reset flips have changed, one to the
+first sampling edge, one for metastability and two to the compare stage.
+
 The only modes are ``func`` and ``shift``. In ``shift`` the tester holds ``scan_en`` and
 ``test_mode`` at 1 and drives ``clk`` and ``pclk`` at 100 MHz.
 
@@ -857,9 +866,8 @@ The following table gives what each reset does when it is asserted alone.
 
 No port accepts a transfer while the logic behind it is in reset. ``apb_pready`` is 0 from the
 moment ``presetn`` falls, and the TAP ignores ``jtag_tms`` and ``jtag_tdi`` during
-``jtag_trst_n``. The AXI VALID and READY outputs are registers of the top's ``clk`` logic, so they
-are 0 from the second rising edge of ``clk`` after ``rst_n`` falls. Until then they hold their
-last values, and the interconnect, held in reset by the same ``rst_n``, takes no transfer. An
+``jtag_trst_n``. The AXI VALID and READY outputs are gated by the synchronized ``clk`` reset, so
+they are 0 from the moment ``rst_n`` falls until the ``clk`` domain leaves reset. An
 engine's ``row_ready`` is 0 while its registered reset is asserted, so the engines accept no row
 during their reset.
 
@@ -952,11 +960,16 @@ write error responses cross in the same way as events of their own, and an ``rst
 records one. An error toggle changes at most once in 32 ``clk`` cycles, so errors in between are
 merged into its next change.
 
-Memory BIST is requested from the TAP as a level. Update-DR of MBIST_START with 1 raises it, and
-the TAP holds it until the ``clk`` side's echo returns through ``u_tap.u_bist_sync``. The ``clk``
-side acts on the level's rising edge, so a ``jtag_trst_n``, which lowers the level, never starts a
-run. A request made while the previous handshake is open waits for the echo to fall, and then
-gives a run of its own. Done and fail return to ``jtag_tck`` as levels.
+Memory BIST is requested from the TAP as a level. Update-DR of MBIST_START with 1 raises it on
+the falling edge of ``jtag_tck``, and the TAP holds it until the ``clk`` side's echo returns
+through ``u_tap.u_bist_sync``. The ``clk`` side acts on the level's rising edge, so a
+``jtag_trst_n``, which lowers the level, never starts a run. The ``clk`` side's edge register
+resets to 1, as if the level had been seen, so a request level that is high when the ``clk``
+domain leaves reset is echoed to the TAP, which lowers it once ``jtag_tck`` runs, and starts no
+run until a new Update-DR of MBIST_START. Likewise a level that the TAP still holds after a run,
+because ``jtag_tck`` stopped in Run-Test/Idle, starts no further run after a ``rst_n``. A request
+made while the previous handshake is open waits for the echo to fall, and then gives a run of its
+own. Done and fail return to ``jtag_tck`` as levels.
 
 5.4 Clock distribution
 ----------------------
@@ -2105,7 +2118,9 @@ The following table gives every timing exception and its reason.
    * - ``rst_n`` and ``presetn`` in ``func``
      - Maximum delay of one period of their clock, no removal check
      - They reach only the asynchronous pins of their synchronizers, which absorb a release in
-       any phase
+       any phase, and, through the synchronizers' asynchronous clear, the output gates of the AXI
+       VALID and READY (``rst_n``) and of ``apb_pready`` and ``irq`` (``presetn``), which they
+       force to 0 at once
    * - ``jtag_trst_n``
      - Maximum delay 5 ns (a quarter of the TCK period), no removal check
      - It resets the TAP asynchronously, usually with TCK stopped, and is released with TCK held
@@ -2166,3 +2181,17 @@ section 7.2 is fixed with it. The following table lists the changes made after f
      - The TAP drops a BIST request in Test-Logic-Reset
      - A netlist run with ``jtag_trst_n`` never asserted started BIST after a TMS reset
        (runs/15)
+   * - b4f003e
+     - The APB side counts a frame as taken from the acknowledge, or from the ``clk`` frame-busy
+       level once START is no longer pending
+     - A ``rst_n`` after the frame-busy level rose and before the acknowledge recorded
+       FRAME_ABORT and left START pending, so the frame was both aborted and taken again
+       (interface specification, section 7.2)
+   * - b4f003e
+     - The ``clk`` side's BIST request edge register resets to 1, as if the level had been seen
+     - A request level that the TAP held after a run, with ``jtag_tck`` stopped, started a
+       further run after a ``rst_n``
+   * - b4f003e
+     - The TAP raises the BIST request on the falling edge of ``jtag_tck`` in Update-DR
+     - IEEE 1149.1 updates a data register's parallel output on that edge, and the request rose
+       on the rising edge that leaves Update-DR
