@@ -2183,7 +2183,7 @@ section 7.2 is fixed with it. The following table lists the changes made after f
        (runs/15)
    * - b4f003e
      - The APB side counts a frame as taken from the acknowledge, or from the ``clk`` frame-busy
-       level once START is no longer pending
+       level once START is no longer pending, for BUSY, FRAME_ABORT and START alike
      - A ``rst_n`` after the frame-busy level rose and before the acknowledge recorded
        FRAME_ABORT and left START pending, so the frame was both aborted and taken again
        (interface specification, section 7.2)

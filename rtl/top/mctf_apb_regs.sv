@@ -191,9 +191,9 @@ module mctf_apb_regs (
   // arrives before the acknowledge, and a reset in between absorbs the
   // acknowledge, so while START is pending the level alone never marks the
   // frame as taken: START stays 1, no abort is recorded and the frame is
-  // taken again.
+  // taken again. BUSY, the abort and START all use this one view.
   assign frame_running = frame_busy & !start_pending;
-  assign abort         = clk_reset & busy;
+  assign abort         = clk_reset & (busy | frame_running);
 
   always_ff @(posedge pclk) begin
     if (!presetn) begin
