@@ -375,8 +375,45 @@ if {$level eq "top"} {
       }
     }
   }
+  # Routed signal wires, segment by segment
+  set placed_or_supply [llength $intruders]
+  set routed 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr routed
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set layer    ""
+    set previous ""
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer    [$decoder getLayer]
+        set previous ""
+      } elseif {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [$decoder getLayer]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$previous eq ""} {
+          set previous $point
+        }
+        lassign $previous x1 y1
+        lassign $point x2 y2
+        if {$layer ne "" && [$layer getRoutingLevel] < 8
+            && max($x1, $x2) >= [$keepout xMin] && min($x1, $x2) <= [$keepout xMax]
+            && max($y1, $y2) >= [$keepout yMin] && min($y1, $y2) <= [$keepout yMax]} {
+          lappend intruders "[$net getName] [$layer getName]"
+          break
+        }
+        set previous $point
+      }
+    }
+    $decoder -delete
+  }
   verdict "keep-out contents" [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] cells or wires below M8 inside [lrange $intruders 0 4]"
+    "$placed_or_supply cells or supply nets and [expr {[llength $intruders] - $placed_or_supply}] of $routed routed signal nets below M8 inside [lrange $intruders 0 4]"
 }
 
 # ----------------------------------------------------------------------------
