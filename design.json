@@ -60,11 +60,11 @@
       "+test=two_frames",
       "+test=rst_clk",
       "+test=rst_apb",
-      "+test=rst_jtag",
-      "+test=dr8",
+      "+test=rst_jtag,update_dr",
+      "+test=dr8,ack_reset",
       "+test=snapshot",
       "+test=axi_errors",
-      "+test=bist"
+      "+test=bist,bist_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,6 +54,7 @@ module mctf_top_tb;
   real    period_ns;
   real    high_ns;
   string  test_name;
+  string  tests [$];
   longint watchdog_cycles;
   logic   clk;
   logic   pclk;
@@ -83,11 +84,14 @@ module mctf_top_tb;
     end
   end
 
+  // A stopped TCK stays low
+  bit tck_stopped;
+
   initial begin
     jtag_tck = 1'b0;
     #3.17;
     forever begin
-      #10 jtag_tck = ~jtag_tck;
+      #10 jtag_tck = ~jtag_tck & !tck_stopped;
     end
   end
 
@@ -1155,6 +1159,128 @@ module mctf_top_tb;
     frame_exactly_once("frame 4");
   endtask
 
+  task automatic wait_clk_reset(input string label);
+    logic [31:0] data;
+    int          polls;
+
+    data  = STATUS_CLK_RST;
+    polls = 0;
+    while ((data & STATUS_CLK_RST) != 0 && polls < 100) begin
+      apb_read(REG_STATUS, data);
+      polls++;
+    end
+    if ((data & STATUS_CLK_RST) != 0) begin
+      fail("STATUS.CLK_RESET", $sformatf("%s: still set after %0d reads", label, polls));
+    end
+  endtask
+
+  // rst_n falls this long after the pclk edge of the read that first shows SNAPSHOT, and stays
+  // low for the given clk cycles. The acknowledge may or may not have set BUSY by then.
+  task automatic ack_reset_case(input int index, input realtime delay, input int hold, inout int pending);
+    string       label;
+    logic [31:0] data;
+    logic [31:0] control;
+    logic [31:0] status;
+    logic [31:0] count;
+    longint      reads_before;
+    bit          error;
+    bit          released;
+    bit          mismatch;
+    int          polls;
+
+    label = $sformatf("ack_reset case %0d (rst_n %0.2f ns after SNAPSHOT, %0d cycles)", index, delay, hold);
+    frame_roles(1);
+    apb_read(REG_FRAME_COUNT, count);
+    start_frame();
+
+    // STATUS back to back until SNAPSHOT
+    data  = 32'h0;
+    polls = 0;
+    @(posedge pclk);
+    while ((data & STATUS_SNAPSHOT) == 0 && polls < 50) begin
+      apb_transfer(0, REG_STATUS, 32'h0, data, error);
+      polls++;
+    end
+    if ((data & STATUS_SNAPSHOT) == 0) begin
+      fail("STATUS.SNAPSHOT", {label, ": never set after START"});
+    end
+
+    released = 0;
+    mismatch = 0;
+    fork
+      begin
+        #(delay - SKEW);
+        rst_n = 1'b0;
+        repeat (hold) @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        repeat (12) @(posedge pclk);
+        released = 1;
+      end
+
+      // STATUS before CTRL, so that a frame taken between the two reads cannot explain BUSY with START
+      while (!released) begin
+        apb_transfer(0, REG_STATUS, 32'h0, data, error);
+        apb_transfer(0, REG_CTRL, 32'h0, control, error);
+        if ((data & STATUS_BUSY) != 0 && (control & CTRL_START) != 0 && !mismatch) begin
+          fail("STATUS.BUSY", {label, ": BUSY read 1 and then START read 1 with no frame taken"});
+          mismatch = 1;
+        end
+      end
+    join
+    apb_read(REG_CTRL, control);
+    apb_read(REG_IRQ_STATUS, status);
+    $display("BENCH %s: CTRL %08h, IRQ_STATUS %08h", label, control, status);
+    wait_clk_reset(label);
+
+    if ((control & CTRL_START) != 0) begin
+      // Abandoned before the acknowledge: no abort, and the frame runs once from a new snapshot
+      pending++;
+      if ((status & IRQ_ABORT) != 0) begin
+        fail("FRAME_ABORT", $sformatf("%s: IRQ_STATUS %08h with START still 1, so a frame not yet taken was aborted",
+             label, status));
+      end
+      wait_taken(label);
+      finish_frame(label, status & IRQ_ABORT, frame_limit());
+    end else begin
+      // Taken before rst_n: aborted, and never run again
+      if (status != IRQ_ABORT) begin
+        fail("FRAME_ABORT", $sformatf("%s: IRQ_STATUS %08h with START cleared, expected FRAME_ABORT alone", label, status));
+      end
+      check_irq_pin(status, label);
+      clear_status(status);
+      reads_before = u_memory.read_bursts;
+      mismatch     = 0;
+      for (int i = 0; i < 100 && !mismatch; i++) begin
+        apb_read(REG_STATUS, data);
+        if ((data & (STATUS_BUSY | STATUS_SNAPSHOT)) != 0) begin
+          fail("STATUS", $sformatf("%s: STATUS %08h after the abort, the frame started again", label, data));
+          mismatch = 1;
+        end
+      end
+      if (u_memory.read_bursts != reads_before) begin
+        fail("AXI reads", $sformatf("%s: %0d read bursts after the abort", label, u_memory.read_bursts - reads_before));
+      end
+      apb_expect(REG_FRAME_COUNT, count, 32'hFFFF_FFFF, {"FRAME_COUNT, ", label});
+      apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, {"IRQ_STATUS after the abort, ", label});
+    end
+  endtask
+
+  task automatic test_ack_reset();
+    int holds [8] = '{1, 30, 3, 12, 2, 20, 6, 9};
+    int pending;
+
+    setup_case("noref");
+    enables = CTRL_DONE_EN | CTRL_ABORT_EN;
+    frame_roles(1);
+    program_registers(1);
+    pending = 0;
+    for (int i = 0; i < 8; i++) begin
+      ack_reset_case(i, 75.0 + 1.25 * i, holds[i], pending);
+    end
+    $display("BENCH ack_reset: START left pending in %0d of 8 cases, a taken frame aborted in %0d", pending, 8 - pending);
+  endtask
+
   // The first frame starts from a zero table. The odd entries are written
   // before START and the even ones right after it, so the first of those
   // meets the snapshot, and both kinds stand in every part of the table. The
@@ -1460,6 +1586,112 @@ module mctf_top_tb;
     run_frame(1, "after BIST");
   endtask
 
+  // Counts the rises of STATUS.BIST_BUSY over the reads, and the clk cycles it read 1
+  task automatic count_bist_runs(input int reads, output int runs, output longint busy_cycles, output bit busy);
+    logic [31:0] data;
+    longint      rise;
+
+    runs        = 0;
+    busy_cycles = 0;
+    busy        = 0;
+    rise        = cycle;
+    for (int i = 0; i < reads; i++) begin
+      apb_read(REG_STATUS, data);
+      if ((data & STATUS_BIST) != 0 && !busy) begin
+        runs++;
+        rise = cycle;
+      end
+      if ((data & STATUS_BIST) == 0 && busy) begin
+        busy_cycles += cycle - rise;
+      end
+      busy = (data & STATUS_BIST) != 0;
+    end
+  endtask
+
+  // With TCK stopped the request level stays high after its run, because the echo never
+  // returns to the TAP. No rst_n may take that level for a new request.
+  task automatic test_bist_reset();
+    int         runs;
+    longint     busy_cycles;
+    bit         busy;
+    logic [1:0] status;
+
+    tap_reset();
+    tap_bist_start();
+    tck_stopped = 1;
+    count_bist_runs(300, runs, busy_cycles, busy);
+    $display("BENCH bist_reset: %0d run for one request, BIST_BUSY read 1 for %0d clk cycles", runs, busy_cycles);
+    if (runs != 1 || busy) begin
+      fail("BIST request", $sformatf("one request gave %0d runs, BIST_BUSY %b at the end", runs, busy));
+    end
+    if (busy_cycles < 2000 || busy_cycles > 3200) begin
+      fail("BIST run length", $sformatf("BIST_BUSY read 1 for %0d clk cycles, expected about 2,560", busy_cycles));
+    end
+
+    for (int pulse = 1; pulse <= 3; pulse++) begin
+      pulse_rst_n(20);
+      count_bist_runs(250, runs, busy_cycles, busy);
+      if (runs != 0) begin
+        fail("BIST after rst_n", $sformatf("rst_n pulse %0d with TCK stopped started %0d BIST runs", pulse, runs));
+      end
+    end
+
+    // TCK again: the TAP lowers the level, which starts nothing
+    tck_stopped = 0;
+    tap_bist_status(status);
+    if (status !== 2'b00) begin
+      fail("MBIST_STATUS", $sformatf("{fail, done} %02b after rst_n with no run since", status));
+    end
+    count_bist_runs(20, runs, busy_cycles, busy);
+    if (runs != 0) begin
+      fail("BIST request", "the request level falling started a run");
+    end
+  endtask
+
+  // TRST falls after the falling edge of TCK in Update-DR and before the rising edge that leaves
+  // it. The request rose on that falling edge and has reached clk, so its run must follow.
+  task automatic test_update_dr();
+    bit         tdo;
+    int         runs;
+    longint     busy_cycles;
+    bit         busy;
+    logic [1:0] status;
+    realtime    delay;
+
+    for (int i = 0; i < 2; i++) begin
+      delay = 16.0 + 2.0 * i;
+      tap_reset();
+      tap_ir(IR_MBIST_START);
+
+      // A 1 shifted, then Pause-DR and Exit2-DR to Update-DR
+      tap_step(1, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(0, 0, tdo);
+      tap_step(1, 1, tdo);
+      repeat (3) tap_step(0, 0, tdo);
+      tap_step(1, 0, tdo);
+      tap_step(1, 0, tdo);
+
+      #(delay);
+      jtag_trst_n = 1'b0;
+      #30;
+      jtag_trst_n = 1'b1;
+      count_bist_runs(300, runs, busy_cycles, busy);
+      tap_reset();
+      tap_bist_status(status);
+      $display("BENCH update_dr: TRST %0.0f ns after the edge into Update-DR, %0d runs, MBIST_STATUS {fail, done} %02b",
+               delay, runs, status);
+      if (runs != 1 || busy || status !== 2'b01) begin
+        fail("BIST request", $sformatf("TRST %0.0f ns after the edge into Update-DR gave %0d runs and MBIST_STATUS {fail, done} %02b",
+             delay, runs, status));
+      end
+
+      // rst_n clears the result, so the next case shows its own run
+      pulse_rst_n(20);
+      wait_clk_reset("update_dr");
+    end
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -1483,6 +1715,7 @@ module mctf_top_tb;
     apb_pwdata         = '0;
     jtag_tms           = 1'b1;
     jtag_tdi           = 1'b0;
+    tck_stopped        = 1'b0;
     scan_en            = 1'b0;
     scan_en_last       = 1'b0;
     scan_in            = 18'h2d5a5;
@@ -1515,7 +1748,30 @@ module mctf_top_tb;
     checking = 1;
     register_test();
 
-    case (test_name)
+    // A run may list several tests, separated by commas, because the bench has at most twelve runs
+    begin
+      int first;
+
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          tests.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      end
+    end
+
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+    end
+
+    repeat (10) @(posedge pclk);
+    finish_report();
+    $finish;
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":   test_workload();
       "pan": begin
         test_single("pan");
@@ -1534,12 +1790,11 @@ module mctf_top_tb;
       "snapshot":   test_snapshot();
       "axi_errors": test_axi_errors();
       "bist":       test_bist();
-      default:      fail("test", $sformatf("unknown test %s", test_name));
+      "ack_reset":  test_ack_reset();
+      "bist_reset": test_bist_reset();
+      "update_dr":  test_update_dr();
+      default:      fail("test", $sformatf("unknown test %s", name));
     endcase
-
-    repeat (10) @(posedge pclk);
-    finish_report();
-    $finish;
-  end
+  endtask
 
 endmodule
