@@ -1313,7 +1313,7 @@ and 56 in the top, was written five times and read five times for each BIST run.
 ---------------------
 
 Sign-off plants mutants in the RTL and runs the benches on each. The following table gives each
-mutant that survived in the release runs rel4 and rel5 and what became of it. Each of the five
+mutant that survived in the release runs rel4 to rel6 and what became of it. Each of the five
 left without a test was checked by a scratch copy of the RTL with an assertion on the invariant
 named, over the ten engine bench runs and the top's ``bist`` and ``rst_clk`` runs. That copy is
 not part of the repository.

@@ -497,3 +497,25 @@ produce the figure.
      - \-
      - \-
      - 31_top_grt_against_routed.rst
+   * - rel6 engine
+     - mctf_engine, release run of commit da8b5b7, its stages built ahead in the same build folder by make engine-views, twelve threads; the same figures as rel5
+     - sign-off (full), SIGNOFF PASS
+     - +9.5 (extracted)
+     - 0
+     - +3.9 at FF (2,321 hold buffers)
+     - 0
+     - 0 (27,818 stock markers)
+     - 44,384 after synthesis
+     - 6,528
+     - 32_release_run_rel6.rst
+   * - rel6 top
+     - mctf_top, release run of commit da8b5b7 with the RTL repairs at the crossings and the TAP, on the views of rel6 engine, twelve threads
+     - sign-off (full) inside the release run, SIGNOFF FAIL on slack items not yet listed and on the record; the same database signed off again with them listed and --record
+     - -86.1 (extracted), -13.0 on global routes after repair
+     - -2.11
+     - -10.1 at SS, -5.2 at FF (5,798 hold buffers at the tree)
+     - 0
+     - 0 (587,376 stock markers)
+     - 24,028 after synthesis
+     - 7,581
+     - 32_release_run_rel6.rst
