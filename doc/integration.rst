@@ -115,13 +115,12 @@ obligations.
   transaction survives a reset on either side.
 - The interconnect must accept 128 outstanding reads from this master, 16 on each of the eight
   IDs, and 64 outstanding writes.
-- On the sustained workload, a frame of 1024 x 48 pixels (8 blocks by 3 block rows a stripe)
-  with motion of up to 96 pixels horizontally and 32 vertically, the block holds its rate of
-  2,048 cycles a block up to a DRAM read latency of about 620 ``clk`` cycles (564 ns), from AR
-  handshake to last R beat. This comes from top bench runs of the RTL of commit 03ab735 with the
-  slave model's latency set to 560, 600, 620 and 640 cycles (1,935, 1,973, 2,041 and 2,083 cycles
-  a block), which are not recorded runs (specification, section 4.3). Shorter frames and frames
-  with more fetches a block reach 2,048 cycles a block at a lower latency.
+- A frame of 1024 x 48 pixels (8 blocks by 3 block rows a stripe) with motion of up to 96 pixels
+  horizontally and 32 vertically, uniform pans and motion by region alike, holds the block rate
+  of 2,048 cycles a block up to a DRAM read latency of about 580 ``clk`` cycles (527 ns), from
+  AR handshake to last R beat. The sustained workload's own frame of that size holds it up to
+  about 620 cycles (specification, section 4.3). Shorter frames and frames with more fetches a
+  block reach 2,048 cycles a block at a lower latency.
 - The 64 outstanding writes cover a write-response latency of about 630 cycles at 2,048 cycles a
   block. At 512 cycles about 52 write bursts are in flight.
 - No burst crosses a 4 KB boundary. The read master splits a request that would, and no write
