@@ -113,6 +113,13 @@ read_sdc $sdc
 if {$mode eq "func"} {
   read_sdc constraints/mctf_func_mode.sdc
 }
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held
+# at 1, which leaves every gated register untimed in shift. test_mode is
+# therefore left free there, so those registers are timed in both states.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 if {!$trial} {
   read_spef $top_spef
