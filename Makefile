@@ -52,7 +52,8 @@ TOP_CTS_INPUTS       = flow/common/pre_cts.tcl flow/common/region_members.tcl fl
 TOP_ROUTE_INPUTS     = flow/common/pre_global_route.tcl flow/top/pre_global_route.tcl flow/top/post_global_route.tcl \
                        flow/top/route_clock_trim.tcl flow/common/test_mode_free.tcl flow/common/test_mode_held.tcl \
                        flow/top/layer_rc.tcl flow/top/net_names.tcl
-TOP_ECO_INPUTS       = $(ENGINE_ECO_INPUTS) flow/top/pre_global_route.tcl flow/top/layer_rc.tcl
+TOP_ECO_INPUTS       = $(ENGINE_ECO_INPUTS) flow/top/eco.mk flow/top/eco_route.tcl flow/top/pre_global_route.tcl \
+                       flow/top/layer_rc.tcl
 
 .PHONY: all ci ci-engine ci-top ci-layout bench model cases signoff signoff-engine views views-engine views-top clean
 .PHONY: engine-synth engine-floorplan engine-place-global engine-place
@@ -159,9 +160,8 @@ top-route: top-cts
 	  $(ORFS_TOP) do-route
 	ROUTED_ODB=$(TOP_RESULTS)/5_route.odb openroad -no_init -exit flow/top/net_names.tcl
 
-# Repairs on the routed top with extracted parasitics, and routing of the
-# changed nets only, as the eco flow variant, which the rest of the chain
-# reads
+# Repairs on the routed top with extracted parasitics, and routing in the
+# loaded database, as the eco flow variant, which the rest of the chain reads
 top-eco: top-route
 	$(STAGE) top-eco $(TOP_ECO)/5_route.odb "build/stamps/top-route.sha256 $(TOP_ECO_INPUTS)" \
 	  sh -c 'mkdir -p $(TOP_ECO) && cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/clock_period.txt $(TOP_ECO)/ && \

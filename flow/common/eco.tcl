@@ -18,13 +18,21 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : ""}]
 if {![string is integer -strict $rounds] || $rounds < 1} {
   utl::error FLW 987 "ECO_ROUNDS must be a whole number of at least 1, not '$rounds'"
 }
-foreach name {ECO_BUDGET_MINUTES ECO_ROUTE_ATTEMPTS ECO_DRT_ITERATIONS} {
-  set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
-  if {![string is integer -strict $value] || $value < 1} {
-    utl::error FLW 986 "$name must be a whole number of at least 1, not '$value'"
-  }
+set budget [expr {[info exists ::env(ECO_BUDGET_MINUTES)] ? $::env(ECO_BUDGET_MINUTES) : ""}]
+if {![string is integer -strict $budget] || $budget < 1} {
+  utl::error FLW 986 "ECO_BUDGET_MINUTES must be a whole number of at least 1, not '$budget'"
 }
 set ::eco_deadline [expr {$start + 60 * $::env(ECO_BUDGET_MINUTES)}]
+
+# Level settings with the engine's values as defaults
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set route_script [eco_setting ECO_ROUTE_SCRIPT [file join [file dirname [info script]] eco_route.tcl]]
+set repair_hook  [eco_setting ECO_POST_REPAIR_TCL ""]
 file delete -force $result {*}[glob -nocomplain $::env(RESULTS_DIR)/5_4_eco_round*]
 
 proc elapsed {} {
@@ -270,10 +278,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # was +9.9 ps. The 6 ps left are what a block loses when timed flat in the
   # top. Routed wires of the new buffers are mostly longer than estimated,
   # which adds to hold.
-  set hold_margin 6
+  set hold_margin [eco_setting ECO_HOLD_MARGIN 6]
   if {[worst_slack -min] < 0} {
     repair_timing -hold -hold_margin $hold_margin
     restore_extracted $round_spef
+  }
+
+  if {$repair_hook ne ""} {
+    source $repair_hook
   }
 
   report_state "round $round after repair, new nets on estimates"
@@ -349,7 +361,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # A round whose changed nets could not be routed within the budget, or
   # whose result failed the held-net or antenna check, is dropped, and the
   # rounds end with the last round kept (none: the routed database).
-  if {[catch {source [file join [file dirname [info script]] eco_route.tcl]} message]} {
+  if {[catch {source $route_script} message]} {
     utl::warn FLW 978 "round $round dropped, rounds end with round $kept_round: $message"
     break
   }

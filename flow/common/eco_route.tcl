@@ -6,6 +6,13 @@
 # nets are therefore routed in a session of their own, read from DEF, in
 # which every other net is special with its wires as fixed shapes, and
 # their wires are then copied back into this database by net name.
+foreach name {ECO_ROUTE_ATTEMPTS ECO_DRT_ITERATIONS} {
+  set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {![string is integer -strict $value] || $value < 1} {
+    utl::error FLW 986 "$name must be a whole number of at least 1, not '$value'"
+  }
+}
+
 set block     [ord::get_db_block]
 set route_dir $::env(OBJECTS_DIR)/eco_route/round_$round
 file delete -force $route_dir

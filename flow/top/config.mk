@@ -258,25 +258,15 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # ECO on the routed top
 # ----------------------------------------------------------------------------
 
-# Repair on extracted parasitics, then routing of the changed nets only.
-# Setup repair ends 10 ps inside, because sign-off extracts anew. Slew
-# repair has no margin at the top: a 20% margin in placement repair put
-# long-wire buffers into the lower row's channels, whose vertical tracks are
-# kept for the crossing wires, and global routing ended with 715 overflows
-# there (run r1).
-export ECO_SETUP_MARGIN   = 10
-export ECO_ROUTE_ATTEMPTS = 4
-export ECO_ROUNDS         = 3
-export SLEW_MARGIN        = 0
-# Held wires cannot be ripped up, so violations against them level off
-# after a few iterations: on run r2's first round (3,362 changed nets,
-# 6,331 routed among 40,177 held) they stood at 6,078 after 7 iterations
-# and 5,926 after 8, about 10 minutes each on six threads. Each attempt
-# but the last therefore ends after 4 iterations and hands the held nets
-# in its violations to the next. The stage ends its rounds at 50 minutes,
-# and a round that is not routed by then is dropped.
-export ECO_DRT_ITERATIONS = 4
-export ECO_BUDGET_MINUTES = 50
+# Slew repair has no margin at the top, in the flow's stages and in the
+# ECO: a 20% margin in placement repair put long-wire buffers into the lower
+# row's channels, whose vertical tracks are kept for the crossing wires, and
+# global routing ended with 715 overflows there (run r1).
+export SLEW_MARGIN = 0
+
+# The ECO stage's own settings stand in a file that only that stage's digest
+# reads
+include $(PROJECT_ROOT)/flow/top/eco.mk
 
 # ----------------------------------------------------------------------------
 # Final report
