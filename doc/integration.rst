@@ -83,7 +83,7 @@ because the ``clk`` reset level is stretched only 32 ``clk`` cycles.
 
 Port budgets count from the mean clock arrival at the block's port registers, so the chip's clock
 tree may treat each clock pin as ideal. Inside the block ``clk`` reaches the top's registers at
-about 939 ps at SS (the mean at the port registers in the sign-off of the release run rel4), and each
+about 909 ps at SS (the mean at the port registers in the sign-off of the release run rel7), and each
 engine's view carries its own insertion delay as clock-tree paths of 353 and 423 ps at SS (run
 rel1).
 
@@ -173,18 +173,19 @@ engine placements measured.
      - VDD 2.2 mV (0.32%), VSS 2.1 mV (0.30%)
      - rel1 engine sign-off
    * - Block power at the workload, TT
-     - 394.2 mW
-     - rel4 top sign-off
+     - 394.0 mW
+     - rel7 top sign-off
    * - Top static IR drop at the workload, from the bumps
-     - VDD 9.31 mV (1.33%), VSS 5.43 mV (0.78%), within the 1.8% share
-     - rel4 top sign-off
+     - VDD 8.15 mV (1.16%), VSS 5.67 mV (0.81%), within the 1.8% share
+     - rel7 top sign-off
    * - Worst engine placement at 1.25 times peak, top and engine drops added
      - ``u_engine5`` VDD 9.01 mV (1.43%), ``u_engine6`` VSS 7.60 mV (1.21%), against 3% of 0.63 V
        (18.9 mV)
-     - ir-placements on run rel4 (runs/28)
+     - ir-placements on run rel7 (runs/33)
 
 The IR maps at 1.25 times peak are ``runs/ir_engine_VDD.png``, ``runs/ir_engine_VSS.png``,
-``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png``.
+``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png``, drawn by ``make ir-placements`` on the release
+run rel7.
 
 7 Test interface
 ================
@@ -320,19 +321,17 @@ peak power are handed over with the views.
 The design is not signed off. The following items are open, and the README and the sign-off
 configuration's open items give each with its figure.
 
-- The engine of the release run rel4 is signed off (SIGNOFF PASS), and the views (section 8)
-  carry it. The release run rel5 built the same databases at both levels and gave the same
-  sign-off figures, every sign-off inside one ``make signoff`` (runs/29). Runs rel1 and rel2 gave the same engine figures, so the figures above that name rel1
-  hold for it.
-- The top of the release run rel4 misses setup by 60.5 ps at SS, hold by 19.8 ps at FF, slew on
-  513 pins and clock-pin slew (120.6 ps at TT). Its port skew is within the limit.
-- Flat timing across both levels fails on the release run rel4, with setup -67.6 ps at SS and
-  hold -19.8 ps at FF. Its hold figures agree with the top's sign-off. Its setup into the
-  engines is worse than the sign-off on the engine's views, on ``cfg_valid`` and
-  ``mbist_start`` into ``u_engine0``. Each input pin of the engine's Liberty view has one setup
-  value, whatever the slew at the pin, so a top that drives an engine input slowly is timed
-  optimistically on the views. Integration should time across the engines flat, with both
-  levels' SPEF.
+- The engine is signed off (SIGNOFF PASS) with the same figures in every release run since rel1,
+  the latest rel7 (runs/33), and the views (section 8) carry it.
+- The top of the release run rel7 misses setup by 6.3 ps at SS on 2 endpoints, slew on 104 pins
+  (worst 0.503 ns against 0.32 ns) and clock-pin slew (83.9 ps at TT against 60 ps). Its hold is
+  met at every corner in both modes, and its port skew is within the limit.
+- Flat timing across both levels fails on the release run rel7, with setup -61.4 ps at SS on 183
+  endpoints, while hold passes at SS and FF in both modes. Its setup into the engines is worse than the sign-off on the engine's
+  views, worst from ``u_dispatcher.cfg_address[3]`` into ``u_engine7``. Each input pin of the
+  engine's Liberty view has one setup value, whatever the slew at the pin, so a top that drives an
+  engine input slowly is timed optimistically on the views. Integration should time across the
+  engines flat, with both levels' SPEF.
 - The IR checks hold each engine's M6 straps at the supply, so the drop along them over the
   SRAM columns is counted by neither level (specification, section 8).
 - The engine is about 1.9 times the requirements' estimate of cells, so it is 108 um wide

@@ -1371,12 +1371,13 @@ same in every run of this outline. Geometry is measured on the final databases o
 the cell counts and utilizations name their run. The release run rel2 of release 1.0 built the
 same databases as run rel1, with the same final DEF and netlist at both levels, so every figure
 named for run rel1 holds for release 1.0. In run rel1 the engine's final database is that
-of its ECO round, which changed 15 cells and rerouted 81 nets. The top's final database is its
-routed one, because its ECO round was dropped unrouted at the stage's time budget. The release run
-rel4 (commit c988454) built the same engine, with the same sign-off figures, and changed the top
-from global routing on, where its clock branches are trimmed and its repair runs on the global
-routes. The top's figures below that name run rel1 are therefore those of release 1.0, and
-section 9 gives rel4's.
+of its ECO round, which changed 15 cells and rerouted 81 nets, and the top's final database was
+its routed one, because its ECO round was dropped unrouted at the stage's time budget. Later
+release runs built the same engine, with the same sign-off figures, and changed the top. Rel4
+trims its clock branches and repairs on the global routes, rel6 carries three repairs of its RTL,
+and from rel7 on the top's final database is that of its ECO round, which routes every signal net
+again. The top's figures below that name run rel1 are therefore those of release 1.0, and
+section 9 gives rel7's.
 
 7.1 Engine
 ----------
@@ -1996,10 +1997,9 @@ on VDD (``u_engine5``) and 11.3 mV on VSS (``u_engine6``), within 18.9 mV.
 ==================
 
 The following table gives the targets that every level is signed off against, with the state of
-each, from the sign-offs of the release run rel4 (runs/28). The release run rel5 (runs/29),
-whose commit has rel4's RTL, constraints and flow, gave the same figures at both levels inside
-one ``make signoff``. The engine is signed off (SIGNOFF PASS), with the same figures as in runs
-rel1 and rel2. The top is not, and its misses are listed below.
+each, from the sign-offs of the release run rel7 (runs/33). The engine is signed off (SIGNOFF
+PASS), with the same figures as in every release run since rel1. The top is not, and its misses
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2010,11 +2010,11 @@ rel1 and rel2. The top is not, and its misses are listed below.
    * - Timing corners
      - Setup and hold at SS 0.63 V 100 C, hold also at FF 0.77 V 0 C, 5% OCV early and late
      - Engine, extracted: setup +9.5 ps at SS, hold +3.9 ps at FF. Top, extracted: setup
-       -60.5 ps at SS on 23 endpoints, 18 of them inside the dispatcher, hold -19.8 ps at FF on
-       scan paths from the read generators into the dispatcher (run rel4)
+       -6.3 ps at SS on 2 endpoints, one inside the dispatcher and one on the core reset into the
+       reader, hold met at every corner in both modes, +2.2 ps at FF (run rel7)
    * - Power and IR corner
      - TT 0.70 V
-     - Engine 47.8 mW on the sustained workload; top 394.2 mW, the engines counted at 47.8 mW each (run rel4)
+     - Engine 47.8 mW on the sustained workload; top 394.0 mW, the engines counted at 47.8 mW each (run rel7)
    * - Clocks
      - As in section 5.1
      - Constrained
@@ -2026,16 +2026,17 @@ rel1 and rel2. The top is not, and its misses are listed below.
      - Constrained
    * - Port budgets
      - Section 9.1
-     - Engine's port skew 25.6 ps at SS; top 30.8 ps at SS against 45.5 ps (run rel4)
+     - Engine's port skew 25.6 ps at SS; top 43.9 ps at SS against 45.5 ps (run rel7)
    * - Modes
      - ``func`` and ``shift``, full scan and clock gating throughout
      - Both modes constrained. The shift simulation passes through all 18 chains (section 6.1)
    * - Threshold voltage
      - SLVT at most 35% of cells, LVT and RVT unrestricted
-     - Engine 11.9% SLVT after routing (floorplan check on run engine-route)
+     - Engine 12.3% of 46,757 cells, top 6.2% of 44,759 (floorplan check on the final databases
+       of run rel7)
    * - Static IR
      - 3% per rail at 1.25 times peak, 0.6% engine and 1.8% top at workload power
-     - Engine 0.32%; top 1.33% VDD, 0.78% VSS (run rel4). Worst placement at 1.25 times peak
+     - Engine 0.32%; top 1.16% VDD, 0.81% VSS (run rel7). Worst placement at 1.25 times peak
        9.01 mV against 18.9 mV (section 8)
    * - Utilization
      - 53% in the engines, 58% for the top's logic
@@ -2045,7 +2046,7 @@ rel1 and rel2. The top is not, and its misses are listed below.
      - 11 um
    * - Routing layers
      - Engine M1 to M6, top M1 to M7, M8 and M9 power only
-     - Engine routed on M2 to M6; top routed on M2 to M7 (run rel4)
+     - Engine routed on M2 to M6; top routed on M2 to M7 (run rel7)
    * - Cells
      - Engine at most 48,000, top's own logic at most 30,000
      - Section 1.2
@@ -2054,7 +2055,7 @@ rel1 and rel2. The top is not, and its misses are listed below.
      - Section 4.3
    * - DRC, LVS, antennas
      - No class of error beyond a stock block's
-     - Engine clean (ASAP7 has no antenna rules); top clean in the 548 of 2,736 windows that the check draws (run rel4)
+     - Engine clean (ASAP7 has no antenna rules); top clean in the 548 of 2,736 windows that the check draws (run rel7)
    * - Outline
      - Rectangle, height to width 1.2
      - 471.16 x 564.96 um, fixed at RTL freeze (section 7.2)

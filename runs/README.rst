@@ -519,3 +519,47 @@ produce the figure.
      - 24,028 after synthesis
      - 7,581
      - 32_release_run_rel6.rst
+   * - e1
+     - mctf_top, trial ECO round on rel6's routed top with detailed routing of the loaded database, every untouched wire kept, twelve threads
+     - ECO routing, stopped after its first iteration with DRT-1231 (a pin without access point beside a new cell); round dropped at 19.2 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,304 (router, iteration 0)
+     - \-
+     - \-
+     - 33_release_run_rel7.rst
+   * - e2
+     - mctf_top, trial ECO round on rel6's routed top, changed nets globally routed among the kept wires, then every signal net routed again from its guide, hold margin 6 ps, eight threads
+     - ECO round routed (485 cells changed), measured on the stage's extraction; sign-off not run
+     - -16.6 (extracted)
+     - -0.094
+     - +0.4 at FF, +4.7 at SS
+     - \-
+     - 0 (router)
+     - \-
+     - \-
+     - 33_release_run_rel7.rst
+   * - rel7 engine
+     - mctf_engine, release run of commit 09c1038, twelve threads; the same figures as rel6
+     - sign-off (full), SIGNOFF PASS
+     - +9.5 (extracted)
+     - 0
+     - +3.9 at FF (2,321 hold buffers)
+     - 0
+     - 0 (27,818 stock markers)
+     - 44,384 after synthesis
+     - 6,528
+     - 33_release_run_rel7.rst
+   * - rel7 top
+     - mctf_top, release run of commit 09c1038, rel6's RTL with the ECO round that routes every signal net again, on the views of rel7 engine, twelve threads
+     - sign-off (full) inside the release run, SIGNOFF FAIL on the record alone; the same database signed off again with --record, SIGNOFF OPEN
+     - -6.3 (extracted), -13.0 on global routes after repair
+     - -0.011
+     - +2.2 at FF, +6.7 at SS (5,798 hold buffers at the tree, 202 in the ECO round)
+     - 0
+     - 0 (587,884 stock markers)
+     - 24,028 after synthesis
+     - 7,652
+     - 33_release_run_rel7.rst

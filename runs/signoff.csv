@@ -14,16 +14,16 @@ mctf_engine,timed_endpoints,27122
 mctf_engine,wire_length_um,301218
 mctf_top,bench_block_cycles,1889
 mctf_top,bench_read_outstanding_peak,128
-mctf_top,cell_area_um2,7580.75
+mctf_top,cell_area_um2,7652.09
 mctf_top,core_area_um2,263891
 mctf_top,die_area_um2,266187
 mctf_top,excepted_endpoints,383
 mctf_top,exceptions,17
-mctf_top,hold_slack_ns,-0.010068
+mctf_top,hold_slack_ns,0.002168
 mctf_top,max_delays_ns,5.909
 mctf_top,period_ns,0.909
-mctf_top,power_mw,393.943
-mctf_top,setup_slack_ns,-0.086082
+mctf_top,power_mw,393.964
+mctf_top,setup_slack_ns,-0.006254
 mctf_top,synth_cells,24028
 mctf_top,timed_endpoints,31803
-mctf_top,wire_length_um,1.50066e+06
+mctf_top,wire_length_um,1.50152e+06
