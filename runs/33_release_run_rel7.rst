@@ -93,8 +93,9 @@ The repair ran on the extracted wires of the routed database, with only the new 
 estimates, and left 41 slew pins. Routing every signal net again from its guide then lost 17 ps
 of setup against that figure and gave 104 slew pins, while the flow's own routing loses 73 ps
 between global routes and extraction (runs/32). The top's final database is now that of its ECO
-round, and the layout picture ``runs/top_route.png`` is drawn from it. The top's IR maps ``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` are those
-that ``make ir-placements`` drew in this run.
+round, and the layout picture ``runs/top_route.png`` is drawn from it. The top's IR maps
+``runs/ir_top_VDD.png`` and ``runs/ir_top_VSS.png`` are those that ``make ir-placements`` drew in
+this run.
 
 4 Sign-off
 ==========
@@ -114,7 +115,8 @@ with the hold rows gone, and every item that fails is one of them::
   fail slew/func/TT: 83.925 ps (at most 60), u_noise_table.g_entry[48].value[0]$_DFF_P_/CLK; 21 of 6573 pins over
   fail setup_slack_ns: -0.006254, recorded as -0.086082 (within 0.0182)
 
-The slew items fail alike in ``shift`` and at FF (23 pins). Hold passes at every corner in both
+The first two slew lines are the electrical check's, and the third is the clocks check's
+clock-pin slew. The slew items fail alike in ``shift``, and at FF on 23 pins. Hold passes at every corner in both
 modes, +2.2 ps at FF, +9.8 ps at TT and +6.7 ps at SS. Setup is +108.5 ps at TT and +164.2 ps at
 FF. The record item failed because setup moved from rel6's recorded figure. A second sign-off of
 the same database with ``--record`` and its own output folder ran from 23:57 to 00:42 beside
