@@ -23,7 +23,8 @@ column names the bench run or flow run that covers it.
      - high
      - The weight rides in the reference pixels, which cuts a block to 52.6 bursts. The master
        keeps 16 bursts outstanding on each ID and 128 in all, which holds 2,048 cycles up to
-       about 580 cycles of latency on frames of the workload's size and motion range.
+       about 480 cycles of latency on every frame of the workload's size and motion range, and
+       up to about 620 on the workload's own frame.
      - top/workload at 512 cycles of read latency (``block_cycles``, peak outstanding count)
    * - DR-2
      - The refinements had no level-1 or level-0 reference in DRAM, because write-back stored
@@ -183,7 +184,7 @@ below.
        while the bench now gives 1,889 at 512 cycles.
      - low
      - Section 4.3 and the integration notes give 1,889 cycles, about 620 cycles of latency for
-       the workload's own frame and about 580 for every frame of its size and motion range.
+       the workload's own frame and about 480 for every frame of its size and motion range.
      - top/workload at 512 cycles of read latency (``block_cycles``)
    * - R3-3
      - Section 6.1 still gave the old full scan load and flop count.

@@ -117,10 +117,11 @@ obligations.
   IDs, and 64 outstanding writes.
 - A frame of 1024 x 48 pixels (8 blocks by 3 block rows a stripe) with motion of up to 96 pixels
   horizontally and 32 vertically, uniform pans and motion by region alike, holds the block rate
-  of 2,048 cycles a block up to a DRAM read latency of about 580 ``clk`` cycles (527 ns), from
-  AR handshake to last R beat. The sustained workload's own frame of that size holds it up to
-  about 620 cycles (specification, section 4.3). Shorter frames and frames with more fetches a
-  block reach 2,048 cycles a block at a lower latency.
+  of 2,048 cycles a block up to a DRAM read latency of about 480 ``clk`` cycles (436 ns), from
+  AR handshake to last R beat. From about 496 cycles on, some frames of that size and motion
+  range take more. The sustained workload's own frame holds it up to about 620 cycles, a figure
+  of that one content (specification, section 4.3). Shorter frames and frames with more fetches
+  a block reach 2,048 cycles a block at a lower latency.
 - The 64 outstanding writes cover a write-response latency of about 630 cycles at 2,048 cycles a
   block. At 512 cycles about 52 write bursts are in flight.
 - No burst crosses a 4 KB boundary. The read master splits a request that would, and no write
